@@ -65,20 +65,25 @@ set_load 10 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# Delays in ps after the mean clock arrival at the partition's registers,
-# derived from the top's budgets in the specification.
+# Delays in ps, derived from the top's budgets in the specification (section
+# 4.10). Lane data counts from the lane clock's edge at the partition's pin;
+# every other port from the mean clock arrival at the partition's registers.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set em_outside   [at_mean_arrival lane_em_clk]
 set had_outside  [at_mean_arrival lane_had_clk]
 
-# Lanes
+# Lanes, against the pin. The top has no register between its lane pins and
+# the partition's, so lane data can change as soon as the lane clock's edge
+# reaches the partition's clock pin, a whole insertion delay ahead of the
+# partition's registers. Timed from the pin, the partition's own hold repair
+# covers that delay inside it.
 set em_inputs  [get_ports {lane_em_data* lane_em_valid}]
 set had_inputs [get_ports {lane_had_data* lane_had_valid}]
-set_input_delay {*}$em_outside  -max 1050 $em_inputs
-set_input_delay {*}$em_outside  -min    0 $em_inputs
-set_input_delay {*}$had_outside -max 1050 $had_inputs
-set_input_delay {*}$had_outside -min    0 $had_inputs
+set_input_delay -clock lane_em_clk  -max 1050 $em_inputs
+set_input_delay -clock lane_em_clk  -min    0 $em_inputs
+set_input_delay -clock lane_had_clk -max 1050 $had_inputs
+set_input_delay -clock lane_had_clk -min    0 $had_inputs
 
 # Core boundary, registered on both sides
 set core_inputs  [get_ports {core_rst release release_crossing* cfg_valid cfg_write cfg_addr* cfg_wdata*}]

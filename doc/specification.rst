@@ -405,10 +405,15 @@ Bit     Meaning
 4.10 Partition port budgets
 ---------------------------
 
-The partition's port delays are derived from the top's budgets. They count
-from the mean clock arrival at the partition's registers, and every minimum
-delay is 0. On a core-clock port the partition keeps the period less the
-top's delay and the 30 ps setup uncertainty. The delays are listed below.
+The partition's port delays are derived from the top's budgets, and every
+minimum delay is 0. Lane data counts from the lane clock's edge at the
+partition's clock pin, because the top has no register between its lane pins
+and the partition's, so lane data can change as soon as the edge reaches the
+partition. The partition's own hold repair then covers its lane clock
+insertion delay. Every other delay counts from the mean clock arrival at the
+partition's registers. On a core-clock port the partition keeps the period
+less the top's delay and the 30 ps setup uncertainty. The delays are listed
+below.
 
 +--------------------------------------------+----------+------------+------------------------------------------------------------+
 | Ports                                      | Clock    | Delay (ps) | Reason                                                     |

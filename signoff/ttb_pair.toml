@@ -37,6 +37,7 @@ load_ff = 10
 name     = ["lane_em_data", "lane_em_valid", "lane_had_data", "lane_had_valid"]
 modes    = ["func", "shift"]
 input_ns = [0.0, 1.05]
+against  = "pin"
 
 [[timing.port]]
 name     = ["core_rst", "release", "release_crossing", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata"]
