@@ -105,14 +105,16 @@ early-pair: pair-place
 	signoff run signoff/ttb_pair.toml --early $(PAIR_PLACED)
 
 # Chains traced on the routed database, then a shift through each of them
-# in the routed netlist
+# in the routed netlist. PAIR_SCAN_CHAINS lists the partition's chains and
+# their clocks, as the flow stitches them.
+PAIR_SCAN_CHAINS := 0 core_clk 1 core_clk 2 lane_em_clk 3 lane_had_clk
 SCAN_ODB       ?= $(PAIR_FINAL)
 SCAN_NETLIST   ?= $(PAIR_RESULTS)/6_final.v
 SCAN_DIR       := $(PAIR_WORK)/scan
 
 scan-check: pair-final
 	mkdir -p $(SCAN_DIR)
-	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_DIR)/chains.txt \
+	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_DIR)/chains.txt SCAN_CHAINS='$(PAIR_SCAN_CHAINS)' \
 	    $(OPENROAD) -exit -no_splash -no_init scripts/scan_chains.tcl
 	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt $(SCAN_DIR)
 

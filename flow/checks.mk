@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Flat timing, Gray pointer and target checks
+# Flat timing, Gray pointer, target and top scan checks
 # ============================================================================
 
 # Included by the root Makefile, which sets FLOW_HOME, BUILD and OPENROAD.
@@ -76,6 +76,36 @@ targets:
 	    grep -v '^\[INFO' $$run.log; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Scan chains of the top
+# ============================================================================
+
+.PHONY: top-scan-chains top-scan-check
+
+# The partition's chains are traced on its routed database first. The top's
+# chains are then traced through them, and a shift runs through all 35
+# chains in the top netlist together with the partition's.
+TOP_SCAN_CHAINS       := 32 core_clk 33 core_clk 34 ring_clk
+TOP_SCAN_ODB          ?= $(TOP_RESULTS)/6_final.odb
+TOP_SCAN_NETLIST      ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_PAIR_ODB     ?= $(CHECK_PAIR)/6_final.odb
+TOP_SCAN_PAIR_NETLIST ?= $(CHECK_PAIR)/6_final.v
+TOP_SCAN_DIR           = $(CHECKS)/scan_top
+
+top-scan-chains:
+	mkdir -p $(TOP_SCAN_DIR)
+	SCAN_ODB=$(TOP_SCAN_PAIR_ODB) SCAN_REPORT=$(TOP_SCAN_DIR)/ttb_pair_chains.txt \
+	    SCAN_CHAINS='$(PAIR_SCAN_CHAINS)' \
+	    $(OPENROAD_CHECK) scripts/scan_chains.tcl > $(TOP_SCAN_DIR)/ttb_pair_chains.log 2>&1 \
+	    || { cat $(TOP_SCAN_DIR)/ttb_pair_chains.log; exit 1; }
+	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_REPORT=$(TOP_SCAN_DIR)/chains.txt \
+	    SCAN_CHAINS='$(TOP_SCAN_CHAINS)' SCAN_BLOCKS='ttb_pair $(TOP_SCAN_DIR)/ttb_pair_chains.txt' \
+	    $(OPENROAD_CHECK) scripts/scan_chains.tcl
+
+top-scan-check: top-scan-chains
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh $(TOP_SCAN_NETLIST) $(TOP_SCAN_DIR)/chains.txt \
+	    $(TOP_SCAN_DIR) $(TOP_SCAN_PAIR_NETLIST)
 
 # ============================================================================
 # Reset and model checks

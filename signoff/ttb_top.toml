@@ -59,3 +59,16 @@ input_pct = [0, 40]
 name       = ["scan_out"]
 modes      = ["func", "shift"]
 output_pct = [0, 40]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The top flow swaps every top flop for its scan twin after synthesis and
+# stitches chains 32 to 34 from scan_in to scan_out. Chains 0 to 31 run
+# through the partitions, which insert their own.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the top's own chains are inserted by the top flow after synthesis"

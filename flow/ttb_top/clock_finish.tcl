@@ -268,6 +268,8 @@ detailed_placement
 # Timing repair against the built tree
 # ============================================================================
 
+source $::env(FLOW_TOP)/scan_reorder.tcl
+
 # With the tree built, the constraints count port budgets from the mean
 # clock arrival at the registers, so they are read again before repair.
 set ::clock_tree_built 1

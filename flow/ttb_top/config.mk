@@ -6,6 +6,9 @@
 TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_PROJECT  := $(abspath $(TOP_FLOW_DIR)/../..)
 
+export FLOW_COMMON = $(TOP_PROJECT)/flow/common
+export FLOW_TOP    = $(TOP_FLOW_DIR)
+
 export DESIGN_NAME     = ttb_top
 export DESIGN_NICKNAME = ttb_top
 export PLATFORM        = asap7
@@ -90,6 +93,11 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/io_place.tcl
 export TAPCELL_TCL          = $(TOP_PROJECT)/flow/common/taps.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 
+# Every top flop becomes its scan twin at the end of the floorplan, so that
+# placement sees the scan flops' size. Chains 32 to 34 are stitched once the
+# cells have a place.
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan_replace.tcl
+
 # Row keep-out around every macro. Between a lookup and its bank it leaves
 # 6.3 um of rows for their registers and hold buffers.
 export MACRO_ROWS_HALO_X = 1.08
@@ -104,6 +112,9 @@ export MACRO_PLACE_HALO  = 1.08 1.08
 # has no rows, so no port buffers
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY     = 0.55
+
+# The scan ports get their own buffers at the stitch
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # Long nets are repaired here with room to spare, since global routing
 # lengthens some of them and its own design repair is skipped (see

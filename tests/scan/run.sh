@@ -1,16 +1,26 @@
 #!/bin/sh
 # ============================================================================
 # run.sh
-# Scan shift simulation of a partition netlist in Icarus
+# Scan shift simulation of a partition or top netlist in Icarus
 # ============================================================================
-# Arguments: the netlist, the chain file written by scripts/scan_chains.tcl
-# and the output folder.
+# Arguments: the netlist, the chain file written by scripts/scan_chains.tcl,
+# the output folder and, for the top, the partition's netlist.
 set -e
 cd "$(dirname "$0")/../.."
 netlist=$1
 chains=$2
 out=${3:-build/scan}
+block=${4:-}
 mkdir -p "$out"
+
+# The top's chains run through the partition's netlist, and its SRAMs take
+# their models.
+level=""
+models=""
+if [ -n "$block" ]; then
+    level="-DSCAN_TOP"
+    models="sim/fakeram_256x128.v sim/fakeregfile_128x64.v"
+fi
 
 # Cell models
 # Yosys reads every slow-corner Liberty file of the kit, which gives each
@@ -24,14 +34,16 @@ if [ ! -f "$out/cells.v" ]; then
 fi
 
 # OpenROAD writes the port release without escaping it, and release is a
-# Verilog keyword, so a copy of the netlist gets the escaped name back.
-sed -e 's/\([^A-Za-z0-9_$\\.]\)release\([^A-Za-z0-9_$]\)/\1\\release \2/g' "$netlist" > "$out/netlist.v"
+# Verilog keyword, so a copy of the netlists gets the escaped name back, in
+# the partition's ports and in the top's connections to them.
+sed -e 's/\([^A-Za-z0-9_$\\.]\)release\([^A-Za-z0-9_$]\)/\1\\release \2/g' \
+    -e 's/\.release(/.\\release (/g' "$netlist" $block > "$out/netlist.v"
 
 # Chain lengths and polarity as plusargs
 plusargs=$(awk '{ printf "+length%d=%d +inverted%d=%d ", $1, $3, $1, $4 }' "$chains")
 
-iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
-    "$out/netlist.v" "$out/cells.v" tests/scan/clock_gate_cells.v tests/scan/scan_shift_tb.sv \
+iverilog -g2012 $level -o "$out/scan_shift.vvp" -s scan_shift_tb \
+    "$out/netlist.v" "$out/cells.v" tests/scan/clock_gate_cells.v $models tests/scan/scan_shift_tb.sv \
     > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 vvp -n "$out/scan_shift.vvp" $plusargs | tee "$out/run.log"
 grep -q "SCAN SHIFT PASS" "$out/run.log"

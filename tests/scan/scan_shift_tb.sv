@@ -7,12 +7,16 @@
 
 module scan_shift_tb;
 
+`ifdef SCAN_TOP
+    localparam int  CHAINS       = 35;
+`else
     localparam int  CHAINS       = 4;
+`endif
     localparam int  PATTERN_BITS = 512;
     localparam real PERIOD       = 10.0;
 
-    // Every clock pin runs at 100 MHz in shift, so one clock serves all
-    // three domains.
+    // Every clock pin runs at 100 MHz in shift, so one clock serves every
+    // domain.
     logic              clk     = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
     logic [CHAINS-1:0] scan_out;
@@ -27,6 +31,51 @@ module scan_shift_tb;
     int                failures = 0;
     integer            seed     = 1;
 
+`ifdef SCAN_TOP
+    // Functional inputs stay open, since in shift every scan flop takes its
+    // scan input and every clock gate is open.
+    ttb_top dut (
+        .core_clk          (clk),
+        .core_rst_n        (1'b1),
+        .lane_em0_clk      (clk),
+        .lane_em0_rst_n    (1'b1),
+        .lane_had0_clk     (clk),
+        .lane_had0_rst_n   (1'b1),
+        .lane_em1_clk      (clk),
+        .lane_em1_rst_n    (1'b1),
+        .lane_had1_clk     (clk),
+        .lane_had1_rst_n   (1'b1),
+        .lane_em2_clk      (clk),
+        .lane_em2_rst_n    (1'b1),
+        .lane_had2_clk     (clk),
+        .lane_had2_rst_n   (1'b1),
+        .lane_em3_clk      (clk),
+        .lane_em3_rst_n    (1'b1),
+        .lane_had3_clk     (clk),
+        .lane_had3_rst_n   (1'b1),
+        .lane_em4_clk      (clk),
+        .lane_em4_rst_n    (1'b1),
+        .lane_had4_clk     (clk),
+        .lane_had4_rst_n   (1'b1),
+        .lane_em5_clk      (clk),
+        .lane_em5_rst_n    (1'b1),
+        .lane_had5_clk     (clk),
+        .lane_had5_rst_n   (1'b1),
+        .lane_em6_clk      (clk),
+        .lane_em6_rst_n    (1'b1),
+        .lane_had6_clk     (clk),
+        .lane_had6_rst_n   (1'b1),
+        .lane_em7_clk      (clk),
+        .lane_em7_rst_n    (1'b1),
+        .lane_had7_clk     (clk),
+        .lane_had7_rst_n   (1'b1),
+        .ring_clk          (clk),
+        .ring_rst_n        (1'b1),
+        .scan_en           (1'b1),
+        .scan_in           (scan_in),
+        .scan_out          (scan_out)
+    );
+`else
     ttb_pair dut (
         .lane_em_clk       (clk),
         .lane_em_rst_n     (1'b1),
@@ -60,6 +109,7 @@ module scan_shift_tb;
         .scan_in           (scan_in),
         .scan_out          (scan_out)
     );
+`endif
 
     always #(PERIOD / 2) clk = ~clk;
 
