@@ -123,9 +123,13 @@ dict for {chain clock} $chain_clocks {
 
 # In the flow, scan_en is timed from the core and ring clocks' edges with no
 # delay, which only keeps it constrained until sign-off holds it constant.
+# It reaches every scan flop of the die, and it changes only between shift
+# and capture at 100 MHz, so its setup is bounded by half a shift cycle
+# instead of a core cycle.
 if {$scan_enable eq ""} {
     set_input_delay {*}$core_outside 0 [get_ports scan_en]
     set_input_delay {*}$ring_outside 0 [get_ports scan_en] -add_delay
+    set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # ============================================================================

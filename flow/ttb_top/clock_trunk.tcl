@@ -191,9 +191,12 @@ foreach net $leaf_nets {
 # Non-default rule and layers
 # ============================================================================
 
-# Double width and double spacing on every layer that the trunk uses. The
-# layers themselves are set to M6 and M7 for clock nets at global routing.
-create_ndr -name clock_trunk_rule -width {M1 *1 M2:M9 *2} -spacing {M1 *1 M2:M9 *2}
+# Double width and double spacing on M6 and M7, which global routing gives
+# to the trunk. The way down to the buffer pins keeps the default width,
+# since a doubled M4 or M5 wire breaks the kit's rectangle-only rule where
+# it turns.
+create_ndr -name clock_trunk_rule -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} \
+  -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 set trunk_nets [concat [list $port_net $trunk_net $spine_net] $branch_nets $tap_nets]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk_rule -net [$net getName]
