@@ -27,6 +27,8 @@ P4a-c   partition  placement, synthesis settings   -4.2 to    -32.4      -4.7   
 P5      partition  placement                       +19.5      0          -4.5         0.19         not run    2,043 synth   ``p04_synthesis.rst``
 P10     partition  routed, GDS, full sign-off      +47.7      0          +8.5 (FF)    0            0          2,486 placed  ``p10_routed.rst``
 P11     partition  P10 database, full sign-off     +47.7      0          +8.5 (FF)    0            0          2,486 placed  ``p10_routed.rst``
+P12     partition  lane inputs at the pin, GDS     +46.5      0          +5.7 (FF)    0            0          2,526 placed  ``p12_lane_pin.rst``
+P13     partition  P12 on shared scan hooks        +43.3      0          +7.7 (FF)    0            0          2,528 placed  ``p12_lane_pin.rst``
 T3      top        placement                       -367       -4,004     -622         0            not run    3,335 cells   ``t05_register_merge.rst``
 T5      top        placement, real SDC             -363       -8,173     -633         0            not run    3,381 cells   ``t05_register_merge.rst``
 T6      top        placement, pair_link kept       -202       -2,016     -633         0            not run    3,459 cells   ``t05_register_merge.rst``

@@ -8,12 +8,13 @@ design  = "design.json"
 patience = 4
 
 [vars]
-pair_views = "build/flow/ttb_pair/abstract"
+pair_views  = "build/flow/ttb_pair/abstract"
+top_results = "build/flow/ttb_top/results/asap7/ttb_top/base"
 
 [files]
-synth = "build/flow/ttb_top/results/asap7/ttb_top/base/1_2_yosys.v"
-odb   = "build/flow/ttb_top/results/asap7/ttb_top/base/6_final.odb"
-gds   = "build/flow/ttb_top/results/asap7/ttb_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # ============================================================================
 # Modes
