@@ -121,7 +121,7 @@ set spine_net [clock_net clock_spine]
 
 set branch_nets {}
 foreach side {west east} x [list $west_x $east_x] {
-  set branch [trunk_buffer clock_branch_$side $x $spine_y]
+  set branch [trunk_buffer clock_branch_buffer_$side $x $spine_y]
   [buffer_input $branch] connect $spine_net
   set net [clock_net clock_branch_$side]
   [buffer_output $branch] connect $net
@@ -139,7 +139,7 @@ set tap_nets  {}
 set leaf_nets {}
 for { set column 0 } { $column < 4 } { incr column } {
   set x   [lindex $columns $column]
-  set tap [trunk_buffer clock_tap_$column $x $spine_y]
+  set tap [trunk_buffer clock_tap_buffer_$column $x $spine_y]
   [buffer_input $tap] connect [lindex $branch_nets [expr {$column / 2}]]
 
   set tap_net [clock_net clock_tap_$column]
@@ -157,23 +157,29 @@ for { set column 0 } { $column < 4 } { incr column } {
 
 # The east strip, beyond the last column, has a register tree of its own,
 # so that column 3's tree stays as small as the others. It hangs on the
-# east branch beside the taps, since its wire from there is longer.
+# east branch beside the taps, since its wire from there is longer. Placement
+# can leave the strip without registers, and then it gets no tree.
 set east_edge [micron [[[[dict get $partitions 3] getInst] getBBox] xMax]]
-set strip_x   [expr {($east_edge + [micron [$core xMax]]) / 2}]
-set root      [trunk_buffer clock_leaf_root_4 $strip_x $spine_y]
-[buffer_input $root] connect [lindex $branch_nets 1]
-set leaf_net  [clock_net clock_leaf_4]
-[buffer_output $root] connect $leaf_net
-lappend leaf_nets $leaf_net
+set strip_registers [lmap iterm $register_pins {
+  expr {[centre_x [$iterm getInst]] > $east_edge ? $iterm : [continue]}
+}]
+if { [llength $strip_registers] } {
+  set strip_x  [expr {($east_edge + [micron [$core xMax]]) / 2}]
+  set root     [trunk_buffer clock_leaf_root_4 $strip_x $spine_y]
+  [buffer_input $root] connect [lindex $branch_nets 1]
+  set leaf_net [clock_net clock_leaf_4]
+  [buffer_output $root] connect $leaf_net
+  lappend leaf_nets $leaf_net
+}
 
 # Every other register joins the tree of the nearest column. The west end
 # joins column 0.
 foreach iterm $register_pins {
-  set x [centre_x [$iterm getInst]]
-  if { $x > $east_edge } {
+  if { $iterm in $strip_registers } {
     $iterm connect [lindex $leaf_nets 4]
     continue
   }
+  set x [centre_x [$iterm getInst]]
   set nearest 0
   for { set column 1 } { $column < 4 } { incr column } {
     if { abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest]) } {
@@ -186,6 +192,9 @@ foreach iterm $register_pins {
 foreach net $leaf_nets {
   puts [format "%-14s %5d registers" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
 }
+
+# The trunk's buffers came after the supplies were connected
+global_connect
 
 # ============================================================================
 # Non-default rule and layers

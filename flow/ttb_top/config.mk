@@ -157,3 +157,10 @@ export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_repair.tcl
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+# Names and supplies that the clock hooks left to the final netlist
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_fixes.tcl
