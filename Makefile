@@ -75,8 +75,9 @@ pair-final: pair-inputs
 
 # Abstract and timing views for the top, one corner a session, from the
 # flow's constraints without input drivers
-PAIR_VIEW_RUN   = $(ORFS_PAIR) PAIR_VIEWS=$(PAIR_VIEWS) \
-                  RUN_SCRIPT=$(CURDIR)/flow/ttb_pair/views.tcl run
+PAIR_VIEW_RUN   = $(ORFS_PAIR) VIEWS_DIR=$(PAIR_VIEWS) \
+                  VIEWS_SDC=$(CURDIR)/constraints/ttb_pair_common.sdc \
+                  RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl run
 
 pair-views: pair-final
 	$(PAIR_VIEW_RUN) CORNERS=slow    RUN_LOG_NAME_STEM=views_slow
@@ -123,6 +124,12 @@ scan-check: pair-final
 # ============================================================================
 
 -include flow/ttb_top.mk
+
+# ============================================================================
+# Hand-off views of both levels
+# ============================================================================
+
+include flow/handoff.mk
 
 # ============================================================================
 # Project checks

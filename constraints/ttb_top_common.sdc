@@ -9,7 +9,8 @@
 
 # ttb_top_func.sdc and ttb_top_shift.sdc name the mode. Read alone, this file
 # serves the flow: functional periods with scan_en left free, so that shift
-# paths get hold repair as well.
+# paths get hold repair as well. The views mode is the flow's without input
+# drivers, for the top's timing views.
 if {![info exists ttb_mode]} {
     set ttb_mode flow
 }
@@ -19,6 +20,7 @@ switch $ttb_mode {
     func    { lassign {  1000   2500  10000     0 } core_period lane_period ring_period scan_enable }
     shift   { lassign { 10000  10000  10000     1 } core_period lane_period ring_period scan_enable }
     flow    { lassign {  1000   2500  10000    {} } core_period lane_period ring_period scan_enable }
+    views   { lassign {  1000   2500  10000    {} } core_period lane_period ring_period scan_enable }
     default { error "unknown mode $ttb_mode" }
 }
 
@@ -64,7 +66,11 @@ if {$scan_enable ne ""} {
 # Drive and load
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# write_timing_model would count the driving cell's delay into every arc of
+# the views, and the chip's own drivers then twice, so the views go without.
+if {$ttb_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ============================================================================
