@@ -19,7 +19,7 @@ TOP_PAIR_DIR   ?= $(BUILD)/ttb_pair/abstract
 TOP_PAIR_GDS   ?= $(BUILD)/ttb_pair/results/asap7/ttb_pair/base/6_final.gds
 
 .PHONY: top-inputs top-synth top-floorplan top-global-place top-place top-cts \
-        top-route top-final top-clean
+        top-route top-final top-eco top-clean
 
 # ============================================================================
 # Stage inputs
@@ -44,7 +44,8 @@ TOP_INPUTS_route     := $(filter $(addprefix flow/ttb_top/,route_layers.tcl rout
 TOP_INPUTS_finish    := $(filter flow/ttb_top/final_fixes.tcl,$(TOP_HOOKS)) $(TOP_PAIR_GDS)
 TOP_INPUTS_synth     := $(TOP_CONFIG) $(filter-out %/ttb_pair.sv,$(sort $(wildcard rtl/*.sv))) \
                         $(sort $(wildcard constraints/ttb_top_*.sdc)) $(TOP_PAIR_DIR)/ttb_pair_slow.lib \
-                        $(filter-out $(foreach stage,$(filter-out synth,$(TOP_STAGES)),$(TOP_INPUTS_$(stage))),$(TOP_HOOKS))
+                        $(filter-out $(foreach stage,$(filter-out synth,$(TOP_STAGES)),$(TOP_INPUTS_$(stage))) \
+                          flow/ttb_top/eco.tcl,$(TOP_HOOKS))
 
 top-inputs:
 	@mkdir -p $(TOP_WORK)
@@ -93,6 +94,30 @@ top-route: top-inputs
 # Metal fill, final report and GDS
 top-final: top-inputs
 	$(ORFS_TOP) finish
+
+# ============================================================================
+# Post-route ECO
+# ============================================================================
+
+# eco.tcl repairs slew, capacitance and hold on the base variant's routed
+# database and writes 6_1_fill.odb of the eco variant, from which the stock
+# report and GDS steps go on. The base variant is left as it is. No stage
+# checksum guards this target: it starts from whatever 6_final.odb holds.
+# The synthesis netlist is copied along, so that sign-off can read the eco
+# variant's folder in place of the base's.
+TOP_ECO_DIRS    = $(foreach dir,logs objects reports results,$(TOP_WORK)/$(dir)/asap7/ttb_top/eco)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ttb_top/eco
+
+top-eco:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-eco: no $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(TOP_ECO_DIRS)
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ttb_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco TOP_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
+	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "top-eco: eco.tcl failed"; exit 1; }
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
+	$(ORFS_TOP) FLOW_VARIANT=eco do-gds
 
 top-clean:
 	rm -rf $(addprefix $(TOP_WORK)/,logs objects reports results)

@@ -73,3 +73,42 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the top's own chains are inserted by the top flow after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.acknowledge", "u_bridge.core_unready", "u_bridge.ring_request"]
+reason = "levels of the configuration bridge's four-phase handshake between the ring and the core, each held until the far side answers (specification, section 8.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage"]
+reason = "asynchronous core reset into its three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage"]
+reason = "asynchronous ring reset into its three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.access_rdata"]
+to     = ["u_ring.packet"]
+reason = "read data of a bridge access, held in the core until the acknowledge level, which the ring samples through its synchronizer before it loads the packet"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.packet"]
+to     = ["u_bridge.address", "u_bridge.cfg_wdata", "u_bridge.cfg_write"]
+reason = "address, data and direction of a ring request, held in the ring's packet until the request level has passed the core's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane_em*_rst_n", "lane_had*_rst_n"]
+to     = ["u_pair*.lane_em_rst_n", "u_pair*.lane_had_rst_n"]
+reason = "asynchronous lane resets, wired straight to the partitions' pins; the three-stage reset synchronizer behind each pin is checked by the partition's own run"
