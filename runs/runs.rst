@@ -35,6 +35,11 @@ T6      top        placement, pair_link kept       -202       -2,016     -633   
 R2      top        CTS on routed partition views   +29        0          -80.6 (FF)   not run      not run    3,464 placed  ``t_r2_cts.rst``
 R3      top        global route, failed            not run    not run    not run      GRT-0228     not run    not run       ``t_r2_cts.rst``
 R4      top        global route                    not run    not run    not run      0            not run    not run       ``t_r2_cts.rst``
+R5      top        routed on P12 views, GDS        +33.2      not run    -13.4 (FF)   0            0 router   54,548 total  ``t_r5_routed.rst``
+R6      top        routed on P13 views, GDS        -99.0      -582.7     -54.1 (FF)   0            0 router   54,563 total  ``t_r5_routed.rst``
+E1      top        post-route ECO on R5, failed    not run    not run    not run      not run      504,000+   not run       ``t_r5_routed.rst``
+R7      top        R6 with repair after global     not run    not run    not run      0            not run    not run       ``t_r5_routed.rst``
+                   route, DPL-0036
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -10,9 +10,13 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 ![Partition after routing](runs/ttb_pair_routed.png)
 
 The design is **not signed off**. The partition `ttb_pair` is signed off
-(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P11), and the top
-level is placed but not yet routed. The open items
-are listed in `signoff/pending` and in the table below.
+(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P13). The top level
+is routed with no router violation and streamed to GDS (run R6), and its
+sign-off fails on slew, timing after routing and the gate-level simulation
+from a random start. The open items are listed in `signoff/pending` and
+below.
+
+![Top after routing](runs/ttb_top_routed.png)
 
 ## Targets and results
 
@@ -25,37 +29,56 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` |
 | Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.18% branches | `signoff run signoff/ttb_top.toml --only lock,design,bench,coverage,mutants` |
 | Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
-| Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, run P11 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/ttb_pair.toml --record`, run P11 |
-| Partition cells | 23,000 planned | 14,010 (synthesis), 14,681 (routed) | run P10 |
-| Partition setup, SS | 0 or more | +47.7 ps func, +365.3 ps shift | `signoff run signoff/ttb_pair.toml`, run P10 |
-| Partition hold, FF | 0 or more | +8.5 ps | same run |
-| Partition core_clk insertion and skew | 170 ps and 40 ps inside (budget) | 106 to 142 ps, 36 ps (derated) | run P10 |
-| Lane clock insertion and skew | 350 ps, 80 ps | 167 to 213 ps, 45 ps (derated) | run P10 |
-| Gray bus delay and spread | 700 ps, 150 ps | 121.5 ps, 55.0 ps (SS); 62.6 ps, 30.7 ps (FF) | `make gray-bus` on run P10 |
-| Partition static IR drop | 1.0% | 0.35% | run P10 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations | run P10 |
-| Partition utilization | 58% within 2 points | 58.3% routed | run P10 |
-| SLVT share | 28% of cells or less | 0% (partition), 7.3% (top, placed) | run P10, `make targets` on the placed top |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | runs P10, T6 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | not measured: the top is not routed | |
-| Top static IR drop | 1.5% | not measured: the top is not routed | |
-| Top setup after the clock tree, SS | 0 or more | +29 ps (estimate, placement parasitics) | top run R2 |
-| Top hold after the clock tree, FF | 0 or more | **-80.6 ps**, lane data at the partition pins | top run R2 |
+| Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, run P13 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/ttb_pair.toml --record`, run P13 |
+| Partition cells | 23,000 planned | 14,010 (synthesis), 15,068 (routed) | run P13 |
+| Partition setup, SS | 0 or more | +43.3 ps func, +371.7 ps shift | `signoff run signoff/ttb_pair.toml`, run P13 |
+| Partition hold, FF | 0 or more | +7.7 ps | same run |
+| Lane clock insertion and skew | 350 ps, 80 ps | 215.8 ps, 47.8 ps (SS, all 16 lanes) | `make flat-timing` on runs P13 and R6 |
+| Gray bus delay and spread | 700 ps, 150 ps | 122.5 ps, 57.1 ps (SS); 62.6 ps, 29.8 ps (FF) | `make gray-bus` on run P13 |
+| Partition static IR drop | 1.0% | 0.48% | run P13 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations | run P13 |
+| Partition utilization | 58% within 2 points | 59.3% routed | `make targets` on run P13 |
+| SLVT share | 28% of cells or less | 0% (partition), 7.1% (top) | `make targets` on runs P13 and R6 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P13 and R6 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run R6 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P13, `make top-scan-check` on R6 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 550.3 ps, **161.1 ps** (SS) | `make flat-timing` on runs P13 and R6 |
+| Boundary paths, flat | 0 or more | **-496.5 ps** setup (`scan_in[31]`, func, SS), **-4.1 ps** hold (FF) | same run |
+| Top router violations | 0 | 0, global route without overflow | run R6 |
+| Top setup, SS | 0 or more | **-99.0 ps** (`scan_in[31]` in func mode) | `signoff run signoff/ttb_top.toml`, run R6 |
+| Top hold, FF | 0 or more | **-54.1 ps**, 75 endpoints | same run |
+| Top slew | 320 ps | **358 pins over** at SS, worst 1,224 ps | same run |
+| Top gate-level simulation | every test, four starts | **fails from random start 2** (partition RTL assertion) | same run |
 
 ## Open items
 
-- The top is not routed in detail. Its global routing converges with no
-  overflow (run R4), and hold at the partitions' lane pins misses by 81 to 91 ps,
-  because the partition's lane budgets count from its own mean clock
-  arrival while the top brings lane clock and data straight to its pins
-  (`runs/t_r2_cts.rst`). The partition's lane inputs must be timed against
-  the pin and the partition hardened again.
-- The top's own scan chains (32 to 34) are not stitched.
-- Flat timing across the hierarchy and the routed-top targets wait for the
-  routed top.
+- Top slew and timing after routing. The top repairs timing on global-route
+  parasitics only, since design repair after global routing leaves buffers
+  that legalisation cannot place (DPL-0036, again in a trial this session).
+  After detailed routing 358 pins miss the slew limit and hold misses by up
+  to 54 ps at FF (run R6). The post-route ECO stage (`make top-eco`) repairs
+  both, but its incremental detailed route diverges, so it is not part of
+  `make signoff` (`runs/t_r5_routed.rst`).
+- Scan inputs in func mode. `scan_in[31]` reaches its partition across the
+  die with no buffer and misses setup by 99 ps at SS in func mode (497 ps in
+  flat timing).
+- Port buffers. 1,070 top ports reach a partition pin or a flop with no
+  buffer, because the band between die and core has no rows.
+- core_clk skew over top and partition registers is 161 ps against 100
+  (flat timing); insertion is 550 ps against 590.
+- The ring clock's leaf buffers stand up to 100 um from their registers,
+  which gave 74 ps of clock slew at TT against 60 in run R5.
+- Gate-level simulation of the top fails from a random start: the elastic
+  buffer's pointer assertions fire before the first clear. They need a
+  first-clear guard in `rtl/elastic_buffer.sv`, which changes the
+  partition's RTL and means rebuilding both levels.
+- The whole top sign-off run was stopped by the machine's memory limit
+  (the `signoff` process reached 43 GB), so its checks were completed in
+  smaller `--only` runs; see `signoff/pending`.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
-  but no top port, so no bench run can see them.
+  but no top port, so no bench run can see them. The overflow stays visible
+  in the partition's `lane_state` register.
 
 ## RTL freeze
 
@@ -83,6 +106,13 @@ The flow runs by stage, each stage keeping its database under `build/flow/`:
     make pair-synth pair-floorplan pair-place     # partition
     make top-synth top-floorplan top-place        # top, after the partition's views
     make signoff                                  # every level to GDS, then signoff
+    make -j2 handoff                              # GDS, LEF, Liberty, netlist, SPEF, SDC
+
+Each stage is rebuilt when the checksum of its inputs changes (settings,
+RTL, constraints, hooks and the partition's views), not by file dates.
+The project's own checks are `make scan-check` and `make top-scan-check`
+(scan shift through every chain), `make flat-timing`, `make gray-bus`,
+`make targets`, `make four-state` and `make model-check`.
 
 `build/` is a scratch folder and is never committed.
 
