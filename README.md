@@ -77,7 +77,10 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   partition's RTL and means rebuilding both levels.
 - The whole top sign-off run was stopped by the machine's memory limit
   (the `signoff` process reached 43 GB), so its checks were completed in
-  smaller `--only` runs; see `signoff/pending`.
+  smaller `--only` runs. LVS of the top could not run at all: `--only lvs`
+  alone grew to 49 GB and was killed. It stands in `signoff/pending` as a
+  `tool:` row, and no project check stands in for it yet. DRC of the top
+  was not completed either.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
