@@ -10,19 +10,24 @@ Foyer-TTB Integration Notes
 1 Views
 =======
 
-The block is delivered as the views listed below, all built by ``make`` from
-the repository. None of them is committed.
+The block is delivered as the views listed below, all written by ``make
+handoff`` from the routed results of both levels into
+``build/handoff/<level>/``. None of them is committed.
 
-==================================  ==============================================================
-View                                Built at
-==================================  ==============================================================
-GDS of the top                      ``build/flow/ttb_top/results/asap7/ttb_top/base/6_final.gds``
-GDS of the partition                ``build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.gds``
-LEF and Liberty of the partition    ``build/flow/ttb_pair/abstract/`` (slow, typical, fast)
-Netlists                            ``6_final.v`` beside each GDS
-SPEF                                ``build/signoff/<level>/parasitics/<corner>.spef``
-SDC                                 ``constraints/<level>_func.sdc`` and ``<level>_shift.sdc``
-==================================  ==============================================================
+================================  =============================================================
+View                              File
+================================  =============================================================
+GDS                               ``<level>.gds``
+LEF abstract                      ``<level>.lef``
+Liberty, one file a corner        ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+Routed netlist                    ``<level>.v``
+Parasitics                        ``<level>.spef``, from the flow's final extraction
+Constraints, one file a mode      ``<level>_func.sdc``, ``<level>_shift.sdc``, standalone
+================================  =============================================================
+
+Each Liberty view is written in a session with that corner alone, from
+constraints without input drivers, so that the integrator's own drivers are
+not counted twice.
 
 2 Clocks and resets
 ===================
