@@ -80,8 +80,10 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   (the `signoff` process reached 43 GB), so its checks were completed in
   smaller `--only` runs. LVS of the top could not run at all: `--only lvs`
   alone grew to 49 GB and was killed. It stands in `signoff/pending` as a
-  `tool:` row, and no project check stands in for it yet. DRC of the top
-  was not completed either.
+  `tool:` row, and no project check stands in for it yet.
+- DRC of the top (`--only drc`, 196 of 980 windows) breaks 28 rules that
+  stock blocks keep, mostly on front-end layers in clusters along the
+  partitions' outer rows. The cause is not yet found.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
