@@ -9,8 +9,10 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
 ![Partition after routing](runs/ttb_pair_routed.png)
 
-The design is **not signed off**. The partition `ttb_pair` is signed off
-(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P13). The top level
+The design is **not signed off**. The partition `ttb_pair` passes
+`signoff run signoff/ttb_pair.toml` (SIGNOFF PASS, run P13), but a second
+draw of its DRC windows (`--seed 7`) finds front-end rule markers that the
+default draw missed, so its layout is not clean. The top level
 is routed with no router violation and streamed to GDS (run R6), and its
 sign-off fails on slew, timing after routing and the gate-level simulation
 from a random start. The open items are listed in `signoff/pending` and
@@ -82,8 +84,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   alone grew to 49 GB and was killed. It stands in `signoff/pending` as a
   `tool:` row, and no project check stands in for it yet.
 - DRC of the top (`--only drc`, 196 of 980 windows) breaks 28 rules that
-  stock blocks keep, mostly on front-end layers in clusters along the
-  partitions' outer rows. The cause is not yet found.
+  stock blocks keep, mostly on front-end layers, and every marker examined
+  lies inside a partition. The partition alone shows the same rules on a
+  second draw of windows (`signoff run signoff/ttb_pair.toml --only drc
+  --seed 7`: 68,571 LIG.LISD.S.9A markers, 16,375 M1.A.1), at ordinary
+  cells (AO21x1, SDFHx1, ICGx1, a DECAPx10 filler). The cause is not yet
+  found; the default draw of 36 of 50 windows missed them.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
