@@ -88,8 +88,10 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   lies inside a partition. The partition alone shows the same rules on a
   second draw of windows (`signoff run signoff/ttb_pair.toml --only drc
   --seed 7`: 68,571 LIG.LISD.S.9A markers, 16,375 M1.A.1), at ordinary
-  cells (AO21x1, SDFHx1, ICGx1, a DECAPx10 filler). The cause is not yet
-  found; the default draw of 36 of 50 windows missed them.
+  cells (AO21x1, SDFHx1, ICGx1, a DECAPx10 filler), and its `gds/cells`
+  item finds 32,988 cells not at their place in the GDS. The DEF written
+  from the database matches the flow's `6_final.def`, so the GDS merge is
+  the first suspect. The default draw of 36 of 50 windows missed all of it.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
