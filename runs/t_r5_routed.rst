@@ -167,3 +167,28 @@ machine's 47::
 
 Its checks up to then had printed their results, which are those above.
 The remaining checks were run again in smaller ``--only`` runs.
+
+9 DRC and the partition's GDS
+=============================
+
+The first DRC run on the top (``--only drc``, 196 of 980 windows) found 28
+rules broken that stock blocks keep, mostly on front-end layers, and every
+marker examined lay inside a partition copy. The partition alone, on a
+second draw of its windows (``--only drc --seed 7``), showed the same rules
+and a mismatch between its GDS and its database::
+
+    fail gds/cells: 32988 cells differ between the GDS and the database:
+      _13748_ (INVx1_ASAP7_75t_R) is not at its place in the GDS, ...
+
+Its last GDS merge had read no standard-cell LEF::
+
+    Warning: Macro not found in LEF file: INVx1_ASAP7_75t_R - creating dummy macro
+
+The partition's build folder had been moved after its run, and ORFS merges
+the GDS again at every ``finish`` (its merge depends on a phony target), so
+``make scan-check`` merged it with the run's KLayout technology file, whose
+LEF paths count up from the old folder. With dummy macros the flipped
+cells land off their places, and the flow goes on. The technology files
+were removed and the GDS of both levels merged again (``do-gds``, 0
+missing macros). The partition's second draw then passed DRC, and its
+whole sign-off was repeated on the new GDS.

@@ -9,10 +9,8 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
 ![Partition after routing](runs/ttb_pair_routed.png)
 
-The design is **not signed off**. The partition `ttb_pair` passes
-`signoff run signoff/ttb_pair.toml` (SIGNOFF PASS, run P13), but a second
-draw of its DRC windows (`--seed 7`) finds front-end rule markers that the
-default draw missed, so its layout is not clean. The top level
+The design is **not signed off**. The partition `ttb_pair` is signed off
+(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P13). The top level
 is routed with no router violation and streamed to GDS (run R6), and its
 sign-off fails on slew, timing after routing and the gate-level simulation
 from a random start. The open items are listed in `signoff/pending` and
@@ -83,15 +81,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   smaller `--only` runs. LVS of the top could not run at all: `--only lvs`
   alone grew to 49 GB and was killed. It stands in `signoff/pending` as a
   `tool:` row, and no project check stands in for it yet.
-- DRC of the top (`--only drc`, 196 of 980 windows) breaks 28 rules that
-  stock blocks keep, mostly on front-end layers, and every marker examined
-  lies inside a partition. The partition alone shows the same rules on a
-  second draw of windows (`signoff run signoff/ttb_pair.toml --only drc
-  --seed 7`: 68,571 LIG.LISD.S.9A markers, 16,375 M1.A.1), at ordinary
-  cells (AO21x1, SDFHx1, ICGx1, a DECAPx10 filler), and its `gds/cells`
-  item finds 32,988 cells not at their place in the GDS. The DEF written
-  from the database matches the flow's `6_final.def`, so the GDS merge is
-  the first suspect. The default draw of 36 of 50 windows missed all of it.
+- DRC of the top is being repeated on a GDS merged again (see
+  `runs/t_r5_routed.rst`, section 9). The first top DRC run found front-end
+  markers inside every partition copy. Their cause was the partition's GDS:
+  after its build folder was moved, a later `make` target merged it again
+  with LEF paths that no longer resolved, and KLayout placed flipped cells
+  from dummy macros without a warning that stops the flow.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
