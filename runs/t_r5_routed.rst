@@ -192,3 +192,14 @@ cells land off their places, and the flow goes on. The technology files
 were removed and the GDS of both levels merged again (``do-gds``, 0
 missing macros). The partition's second draw then passed DRC, and its
 whole sign-off was repeated on the new GDS.
+
+With the top's GDS merged again as well, the top's DRC run (``--only drc``,
+196 of 980 windows) found two rules broken on the clock trunk alone::
+
+    fail rule/M6.W.3: 17 of 'M6 vertical width may not be an even integer
+      multiple of its minimum width' at (298.42, 95.82) ...
+    fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer
+      multiple of its minimum width' at (218.32, 107.25) ...
+
+The trunk's non-default rule doubled the width on M6 and M7.
+``clock_trunk.tcl`` now triples it; no run has built that yet.

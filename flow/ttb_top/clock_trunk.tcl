@@ -200,11 +200,12 @@ global_connect
 # Non-default rule and layers
 # ============================================================================
 
-# Double width and double spacing on M6 and M7, which global routing gives
-# to the trunk. The way down to the buffer pins keeps the default width,
-# since a doubled M4 or M5 wire breaks the kit's rectangle-only rule where
-# it turns.
-create_ndr -name clock_trunk_rule -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} \
+# Triple width and double spacing on M6 and M7, which global routing gives
+# to the trunk. The kit bars a width that is an even multiple of the
+# minimum on M6 and M7 (M6.W.3, M7.W.3, run R6). The way down to the buffer
+# pins keeps the default width, since a wider M4 or M5 wire breaks the
+# kit's rectangle-only rule where it turns.
+create_ndr -name clock_trunk_rule -width {M1:M5 *1 M6:M7 *3 M8:M9 *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 set trunk_nets [concat [list $port_net $trunk_net $spine_net] $branch_nets $tap_nets]
 foreach net $trunk_nets {

@@ -81,12 +81,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   smaller `--only` runs. LVS of the top could not run at all: `--only lvs`
   alone grew to 49 GB and was killed. It stands in `signoff/pending` as a
   `tool:` row, and no project check stands in for it yet.
-- DRC of the top is being repeated on a GDS merged again (see
-  `runs/t_r5_routed.rst`, section 9). The first top DRC run found front-end
-  markers inside every partition copy. Their cause was the partition's GDS:
-  after its build folder was moved, a later `make` target merged it again
-  with LEF paths that no longer resolved, and KLayout placed flipped cells
-  from dummy macros without a warning that stops the flow.
+- DRC of the top breaks M6.W.3 and M7.W.3 (23 markers) on the clock
+  trunk, whose non-default rule doubled the wire width, an even multiple of
+  the minimum that the kit bars. The trunk hook now triples it; no run has
+  built that yet. An earlier top DRC run found front-end markers inside
+  every partition copy, which came from a GDS merged with unresolved LEF
+  paths after a build folder was moved (`runs/t_r5_routed.rst`, section 9).
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
