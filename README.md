@@ -46,6 +46,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | core_clk insertion and skew, whole chip | 590 ps, 100 ps | 550.3 ps, **161.1 ps** (SS) | `make flat-timing` on runs P13 and R6 |
 | Boundary paths, flat | 0 or more | **-496.5 ps** setup (`scan_in[31]`, func, SS), **-4.1 ps** hold (FF) | same run |
 | Top router violations | 0 | 0, global route without overflow | run R6 |
+| Top DRC | no class beyond a stock block's | **M6.W.3, M7.W.3**, 23 markers on the clock trunk | `signoff run signoff/ttb_top.toml --only drc`, run R6 |
+| Top LVS | clean | **not run**: the `signoff` process exceeds the machine's 47 GB (`tool:` row) | `--only lvs`, run R6 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written | `make -j2 handoff` on runs P13 and R6 |
 | Top static IR drop | 1.5% | 1.24% VDD, 1.18% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R6 |
 | Top clock-pin slew, TT | 60 ps | **123.0 ps**, 28 of 5,633 pins over | `signoff run signoff/ttb_top.toml --only clocks,...`, run R6 |
