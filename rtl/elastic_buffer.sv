@@ -172,8 +172,17 @@ module elastic_buffer #(
         end
     end
 
+    // The pointer checks start after the first clear, since every register
+    // starts at random before it. The flags feed only the assertions.
+    logic lane_checking = 1'b0;
+
+    always @(posedge lane_clk) begin
+        if (lane_clear)
+            lane_checking <= 1'b1;
+    end
+
     always_ff @(posedge lane_clk) begin
-        if (write_now && !lane_clear)
+        if (lane_checking && write_now && !lane_clear)
             assert (single_bit(write_gray ^ to_gray(advance(write_count))));
     end
 
@@ -250,8 +259,15 @@ module elastic_buffer #(
         end
     end
 
+    logic core_checking = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_clear)
+            core_checking <= 1'b1;
+    end
+
     always_ff @(posedge core_clk) begin
-        if (load_head && available && !core_clear)
+        if (core_checking && load_head && available && !core_clear)
             assert (single_bit(select_gray ^ to_gray(advance(select_count))));
     end
 
