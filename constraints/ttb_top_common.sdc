@@ -73,6 +73,12 @@ if {$ttb_mode ne "views"} {
 }
 set_load 10 [all_outputs]
 
+# The partitions' views carry no transition limit on their pins, so the
+# library's 320 ps is set on the whole design. Without it, a route of 300 um
+# from a scan input to a partition pin stayed unbuffered, with 1,246 ps of
+# slew at the pin (run R6).
+set_max_transition 320 [current_design]
+
 # ============================================================================
 # Port budgets
 # ============================================================================

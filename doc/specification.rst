@@ -739,10 +739,13 @@ sized to bring the outline to about 5:2.
 The top outline is derived from the partition outline each time the
 floorplan is built, so it follows the partition without edits. With the
 partition ``w`` wide and ``h`` tall in its own coordinates, the core is
-``4w + 3c + e`` wide and ``2h + s`` tall, rounded up to whole sites (0.054
-um) and rows (0.27 um). A band of 2.16 um between core and die carries the
-pin wires on every side. The east strip ``e`` takes whatever brings the die
-to 2.5 times its height, and is never less than 30 um.
+``4w + 3c + e`` wide and ``2h + s + 2b`` tall, rounded up to whole sites
+(0.054 um) and rows (0.27 um). A band of 1.08 um between core and die holds
+no cell and carries the pin wires on every side. The port band ``b`` lies
+between the core's north and south edges and the partition rows: four rows
+for the lane port buffers and the partitions' 1.08 um keep-out. The east
+strip ``e`` takes whatever brings the die to 2.5 times its height, and is
+never less than 30 um.
 
 The sizes are listed below for the outline of the routed partition
 (run P10).
@@ -754,9 +757,10 @@ Partition           96.768 x 47.520       routed partition's views
 Channel ``c``       2.16                  two row keep-outs, so it holds no rows
 Spine ``s``         96.12                 lookup height 84 plus 6 above and below,
                                           rounded to whole rows
-East strip ``e``    90.882                brings the die to 5:2
-Core                484.434 x 191.160     ``4w + 3c + e`` by ``2h + s``
-Die                 488.754 x 195.480     core plus the 2.16 um band, aspect 2.50
+Port band ``b``     2.16                  four rows of port buffers and a keep-out
+East strip ``e``    98.388                brings the die to 5:2
+Core                491.940 x 195.480     ``4w + 3c + e`` by ``2h + s + 2b``
+Die                 494.100 x 197.640     core plus the 1.08 um band, aspect 2.50
 ==================  ====================  ==============================================
 
 The channel holds no top signal, because every partition pin sits on its
@@ -765,7 +769,8 @@ outer or inner edge. The spine's 6 um above and below the lookup are the
 
 Partition ``p`` is placed in column ``p mod 4`` at ``x = x0 + (p mod 4)(w +
 c)``, where ``x0`` is the core's west edge. Partitions 0 to 3 are placed R0
-against the north core edge and 4 to 7 R180 against the south core edge.
+and 4 to 7 R180, each the port band ``b`` inside the north or south core
+edge.
 
 Each SRAM is centred in x under the pins of its own partition that drive it:
 the lookup under ``lut_*`` and the bank under ``bank_*``. The floorplan
@@ -803,7 +808,7 @@ are on M5, and pins on the east and west edges are on M4.
 | Pins                  | Edge       | Placement                                           |
 +=======================+============+=====================================================+
 | ``lane_em<p>_*``,     | north for  | at the x of the partition pin that the port drives, |
-| ``lane_had<p>_*``     | p < 4,     | straight across the 2.16 um band                    |
+| ``lane_had<p>_*``     | p < 4,     | through a port buffer in the port band              |
 |                       | south else |                                                     |
 +-----------------------+------------+-----------------------------------------------------+
 | ``out<k>_*``          | east       | one eighth of the core height for each port, port   |

@@ -193,6 +193,44 @@ foreach net $leaf_nets {
   puts [format "%-14s %5d registers" [$net getName] [expr {[llength [$net getITerms]] - 1}]]
 }
 
+# ============================================================================
+# Lane clock port buffers
+# ============================================================================
+
+# Each lane clock runs from its pin to its partition through one buffer in
+# the port band, beside the partition pin.
+set lane_buffer [[ord::get_db] findMaster $::env(TOP_LANE_CLOCK_BUFFER)]
+set lane_clock_nets {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^lane_(em|had)\d+_clk$} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set pins [lmap iterm [$net getITerms] {
+    expr {[[[$iterm getInst] getMaster] getName] eq "ttb_pair" ? $iterm : [continue]}
+  }]
+  if { [llength $pins] != 1 || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set pin  [lindex $pins 0]
+  set box  [$pin getBBox]
+  set x    [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y    [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2 ? [micron [$core yMax]] - 0.54 \
+                                                                  : [micron [$core yMin]] + 0.27}]
+  set name [$bterm getName]_buffer
+  set inst [odb::dbInst_create $block $lane_buffer $name]
+  $inst setLocation [expr {round(($x - [micron [$lane_buffer getWidth]] / 2) * $dbu)}] \
+    [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $pin disconnect
+  [buffer_input $inst] connect $net
+  set pin_net [clock_net [$bterm getName]_pin]
+  [buffer_output $inst] connect $pin_net
+  $pin connect $pin_net
+  lappend lane_clock_nets $net $pin_net
+}
+puts "Lane clocks: [expr {[llength $lane_clock_nets] / 2}] port buffers"
+
 # The trunk's buffers came after the supplies were connected
 global_connect
 
@@ -212,13 +250,13 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk_rule -net [$net getName]
 }
 
-# Repair and later clock steps leave the trunk as built
-foreach net $trunk_nets {
+# Repair and later clock steps leave the trunk and lane clocks as built
+foreach net [concat $trunk_nets $lane_clock_nets] {
   set_dont_touch [get_nets [$net getName]]
 }
 foreach inst [$block getInsts] {
   if { [string match clock_trunk_* [$inst getName]] || [string match clock_branch_* [$inst getName]] \
-    || [string match clock_tap_* [$inst getName]] } {
+    || [string match clock_tap_* [$inst getName]] || [string match lane_*_clk_buffer [$inst getName]] } {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -76,14 +76,17 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
 # edge, and no top signal needs the channel.
 # TOP_SPINE_MARGIN is the space above and below the lookup SRAM in the
 # spine: the 1.08 um keep-out and 18 rows for hold buffers and pin escapes.
-# TOP_EDGE_MARGIN is the band between die and core that carries the pin
-# wires to the partitions' lane pins and along the west edge.
+# TOP_EDGE_MARGIN is the band between die and core, which holds no cell.
+# TOP_PORT_BAND lies between the core's north and south edges and the
+# partition rows: four rows for the lane port buffers and the partitions'
+# 1.08 um keep-out.
 # TOP_ASPECT is the outline's width over height. The east strip takes up the
 # difference, and TOP_EAST_MIN keeps room for the framers if the partitions
 # grow.
 export TOP_CHANNEL       = 2.16
 export TOP_SPINE_MARGIN  = 6.0
-export TOP_EDGE_MARGIN   = 2.16
+export TOP_EDGE_MARGIN   = 1.08
+export TOP_PORT_BAND     = 2.16
 export TOP_ASPECT        = 2.5
 export TOP_EAST_MIN      = 30.0
 
@@ -108,9 +111,9 @@ export MACRO_PLACE_HALO  = 1.08 1.08
 # Placement
 # ============================================================================
 
-# Lane ports connect straight to partition pins across the edge band, which
-# has no rows, so no port buffers
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer. The lane ports' buffers stand in the rows
+# between the die edge and their partitions.
+export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY     = 0.55
 
 # The scan ports get their own buffers at the stitch
@@ -141,6 +144,7 @@ export TOP_CLOCK_BUFFER            = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_TREE_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_BUFFER      = BUFx4_ASAP7_75t_L
 export TOP_SRAM_CLOCK_BUFFER       = BUFx8_ASAP7_75t_L
+export TOP_LANE_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_BALANCE_TOLERANCE = 10
 
 # Hold reads a few ps worse in flat timing across the partitions
@@ -151,12 +155,20 @@ export HOLD_SLACK_MARGIN           = 10
 # ============================================================================
 
 # The trunk and every other clock net between buffers run on M6 and M7.
-# After global routing only timing is repaired, by route_repair.tcl.
+# After global routing, route_repair.tcl repairs design and timing on the
+# routes in two rounds, in place of the flow's own repair.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_repair.tcl
+
+# Hold margin (ps) of the repair on global routes, above HOLD_SLACK_MARGIN
+# for the change that the next global route brings, and the slow-corner
+# slew (ps) at a clock leaf's sinks above which its driver is raised to the
+# largest tree buffer (the clock-pin limit is 60 ps at typical)
+export TOP_ROUTE_HOLD_MARGIN  = 20
+export TOP_CLOCK_LEAF_SLEW    = 45
 
 # ============================================================================
 # Finish

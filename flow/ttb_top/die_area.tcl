@@ -22,6 +22,7 @@ set row_height    [expr {double([$site getHeight]) / $dbu}]
 
 set channel $::env(TOP_CHANNEL)
 set margin  $::env(TOP_EDGE_MARGIN)
+set band    $::env(TOP_PORT_BAND)
 
 # ============================================================================
 # Height: two partition rows and the spine
@@ -29,8 +30,8 @@ set margin  $::env(TOP_EDGE_MARGIN)
 
 # The lookup SRAM stands upright in the spine, so its height sets the spine
 set spine       [expr {$lookup_height + 2 * $::env(TOP_SPINE_MARGIN)}]
-set core_height [expr {ceil((2 * $pair_height + $spine) / $row_height) * $row_height}]
-set spine       [expr {$core_height - 2 * $pair_height}]
+set core_height [expr {ceil((2 * $pair_height + $spine + 2 * $band) / $row_height) * $row_height}]
+set spine       [expr {$core_height - 2 * $pair_height - 2 * $band}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
 # ============================================================================

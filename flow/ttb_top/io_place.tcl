@@ -59,10 +59,6 @@ foreach bterm [$block getBTerms] {
       -force_to_die_boundary
     incr lane_pins
   }
-
-  # The band between the pins has no rows, so repair leaves these wires as
-  # they are. The partition keeps the lane's hold budget behind its pins.
-  [$bterm getNet] setDoNotTouch 1
 }
 puts "Placed $lane_pins lane pins over their partition pins"
 
@@ -97,4 +93,6 @@ foreach port {crossing_marker core_rst_n ring_clk ring_rst_n ring_in_valid ring_
 }
 
 set pair_height [expr {double([[[ord::get_db] findMaster ttb_pair] getHeight]) / $dbu}]
-place_pin_column $names M4 0 [expr {$core_y0 + $pair_height}] [expr {$core_y1 - $pair_height}]
+set band $::env(TOP_PORT_BAND)
+place_pin_column $names M4 0 [expr {$core_y0 + $band + $pair_height}] \
+  [expr {$core_y1 - $band - $pair_height}]

@@ -35,6 +35,7 @@ proc pin_span { inst prefix } {
 set core_x0 [micron [$core xMin]]
 set core_y0 [micron [$core yMin]]
 set core_y1 [micron [$core yMax]]
+set band    $::env(TOP_PORT_BAND)
 
 # ============================================================================
 # Partitions: north row R0, south row R180
@@ -54,10 +55,10 @@ foreach inst [$block getInsts] {
   set x [expr {$core_x0 + ($p % 4) * $column_pitch}]
   if { $p < 4 } {
     place_macro -macro_name [$inst getName] -orientation R0 \
-      -location [list $x [expr {$core_y1 - $pair_height}]]
+      -location [list $x [expr {$core_y1 - $band - $pair_height}]]
   } else {
     place_macro -macro_name [$inst getName] -orientation R180 \
-      -location [list $x $core_y0]
+      -location [list $x [expr {$core_y0 + $band}]]
   }
 }
 
@@ -75,8 +76,8 @@ foreach inst [$block getInsts] {
 # The lookup stands centred in the spine. A bank aligns with its lookup's
 # partition end, so its write pins are near its partition and the two banks
 # of a column can share its centre, one above the other.
-set spine_y0      [expr {$core_y0 + $pair_height}]
-set spine_height  [expr {$core_y1 - $core_y0 - 2 * $pair_height}]
+set spine_y0      [expr {$core_y0 + $band + $pair_height}]
+set spine_height  [expr {$core_y1 - $core_y0 - 2 * ($band + $pair_height)}]
 set lookup_height [micron [[$lookup(0) getMaster] getHeight]]
 set bank_height   [micron [[$bank(0) getMaster] getHeight]]
 set lookup_y      [expr {$spine_y0 + ($spine_height - $lookup_height) / 2}]

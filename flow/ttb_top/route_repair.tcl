@@ -1,21 +1,155 @@
 # ============================================================================
 # route_repair.tcl
-# Timing repair on global-route parasitics
+# Design and timing repair on global-route parasitics, in two rounds
 # ============================================================================
 
-# The flow's own repair after global routing starts with repair_design,
-# which buffers long nets along their routes. Routes that take the edge
-# bands over a partition then get buffers more than 100 rows from any free
-# site, and legalisation stops (DPL-0036). Long nets are repaired at
-# placement with margins instead, and only timing is repaired here.
-estimate_parasitics -global_routing
-repair_timing_helper
-detailed_placement
+# Routes through the spine take detours of two to three times their
+# half-perimeter (run R6: a 147 um net routed in 475 um, a four-sink clock
+# leaf in 135 um), which placement's estimates don't see. Each round repairs
+# slew, capacitance, setup and hold on the routes of the global route before
+# it, and then routes the whole design again: incremental rerouting during
+# repair stopped with GRT-0228 (an edge usage of 65535, an underflow). The
+# second round repairs what the first round's new routes changed, since in
+# run R6 a single round ended 64 ps short of hold after the new route.
 
-# Incremental rerouting during repair stopped with GRT-0228 (an edge usage
-# of 65535, an underflow), so the whole design is routed again once repair
-# is done.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+set block [ord::get_db_block]
+
+proc route_report { when } {
+  puts [format "route_repair %s: %d slew, %d capacitance violations" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach corner $::env(CORNERS) {
+    puts [format "route_repair %s: %s setup %.1f ps, hold %.1f ps" $when $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+}
+
+# repair_design places a long net's buffers along its route, and routes
+# over a partition then put them more than 100 rows from any free site,
+# where legalisation stops (DPL-0036, run R7). Every cell that stands on no
+# row goes to the nearest point of a row first.
+proc move_onto_rows { } {
+  set block [ord::get_db_block]
+  set rows {}
+  set rows_at [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set segment [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend rows $segment
+    dict lappend rows_at [$box yMin] $segment
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set on_row 0
+    if { [dict exists $rows_at $y] } {
+      foreach row [dict get $rows_at $y] {
+        lassign $row x0 y0 x1 y1
+        if { $x >= $x0 && $x + $width <= $x1 } {
+          set on_row 1
+          break
+        }
+      }
+    }
+    if { $on_row } {
+      continue
+    }
+    set best {}
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      set px [expr { min(max($x, $x0), $x1 - $width) }]
+      set d [expr { abs($px - $x) + abs($y0 - $y) }]
+      if { $best eq {} || $d < [lindex $best 0] } {
+        set best [list $d $px $y0]
+      }
+    }
+    # Within a row's height the legaliser finds a site unaided
+    if { [lindex $best 0] > 300 } {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  puts "route_repair: $moved cells moved onto rows"
+}
+
+# Port nets run straight from the pins to the partitions or the port
+# buffers, and are left as placed.
+proc hold_port_nets { untouchable } {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      $net setDoNotTouch $untouchable
+    }
+  }
+}
+
+# Clock nets are not repaired by repair_design. A clock buffer whose sinks
+# see more than TOP_CLOCK_LEAF_SLEW (ps, slow corner) on the routes is
+# raised to the largest tree buffer.
+proc size_clock_leaves { } {
+  set strongest [lindex $::env(TOP_CLOCK_TREE_BUFFERS) end]
+  set sized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isDoNotTouch] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match BUF* $master] || $master eq $strongest || [$inst isDoNotTouch] } {
+      continue
+    }
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { $worst > $::env(TOP_CLOCK_LEAF_SLEW) } {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$strongest] 0]
+      incr sized
+    }
+  }
+  puts "route_repair: $sized clock buffers raised to $strongest"
+}
+
+proc route_round { round } {
+  estimate_parasitics -global_routing
+  route_report "round $round, before"
+
+  hold_port_nets 1
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
+  repair_timing_helper
+  set ::env(HOLD_SLACK_MARGIN) $margin
+  hold_port_nets 0
+
+  # A cell swapped outside the resizer leaves the routes' parasitics stale
+  # (EST-0104), so clock buffers are sized last, ahead of the new route.
+  if { $round == 1 } {
+    size_clock_leaves
+  }
+
+  # Detailed placement moves cells off their routes, which are only
+  # estimated again after the next global route.
+  move_onto_rows
+  detailed_placement
+  check_placement
+
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_round_$round.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  route_report "round $round, after"
+}
+
+route_round 1
+route_round 2
 write_guides $::env(RESULTS_DIR)/route.guide
