@@ -25,8 +25,9 @@ proc route_report { when } {
 
 # repair_design places a long net's buffers along its route, and routes
 # over a partition then put them more than 100 rows from any free site,
-# where legalisation stops (DPL-0036, run R7). Every cell that stands on no
-# row goes to the nearest point of a row first.
+# where its own legalisation stops (DPL-0036, run R7). Every cell that
+# stands on no row then goes to the nearest point of a row, and the design
+# is legalised and routed again before timing repair.
 proc move_onto_rows { } {
   set block [ord::get_db_block]
   set rows {}
@@ -125,7 +126,14 @@ proc route_round { round } {
   route_report "round $round, before"
 
   hold_port_nets 1
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  if { [catch { repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) } error] } {
+    puts "route_repair: repair_design stopped: $error"
+    move_onto_rows
+    detailed_placement
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    route_report "round $round, after design repair"
+  }
   set margin $::env(HOLD_SLACK_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
   repair_timing_helper
