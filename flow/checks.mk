@@ -108,6 +108,18 @@ top-scan-check: top-scan-chains
 	    $(TOP_SCAN_DIR) $(TOP_SCAN_PAIR_NETLIST)
 
 # ============================================================================
+# Top LVS with black-box partitions and SRAMs
+# ============================================================================
+
+# Stands in for the sign-off LVS of the top, whose process outgrows the
+# machine's memory. Partitions and SRAMs are compared by their LEF pins.
+.PHONY: top-lvs
+
+top-lvs:
+	LVS_RESULTS=$(TOP_RESULTS) LVS_PARTITION_LEF=$(BUILD)/ttb_pair/abstract/ttb_pair.lef \
+	    LVS_DIR=$(CHECKS)/top_lvs FLOW_HOME=$(FLOW_HOME) scripts/top_lvs.sh
+
+# ============================================================================
 # Reset and model checks
 # ============================================================================
 
