@@ -11,6 +11,12 @@
 # repair stopped with GRT-0228 (an edge usage of 65535, an underflow). The
 # second round repairs what the first round's new routes changed, since in
 # run R6 a single round ended 64 ps short of hold after the new route.
+# A hold margin of 20 ps on these routes found 4,249 endpoints, and hold
+# repair then stalled on one for over 1,400 passes, so repair keeps the
+# flow's margin and at most TOP_ROUTE_HOLD_BUFFERS percent of new buffers.
+if { ![info exists ::env(TOP_ROUTE_HOLD_BUFFERS)] } {
+  set ::env(TOP_ROUTE_HOLD_BUFFERS) 3
+}
 
 set block [ord::get_db_block]
 
@@ -134,10 +140,7 @@ proc route_round { round } {
     estimate_parasitics -global_routing
     route_report "round $round, after design repair"
   }
-  set margin $::env(HOLD_SLACK_MARGIN)
-  set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN)
-  repair_timing_helper
-  set ::env(HOLD_SLACK_MARGIN) $margin
+  repair_timing_helper -max_buffer_percent $::env(TOP_ROUTE_HOLD_BUFFERS)
   hold_port_nets 0
 
   # A cell swapped outside the resizer leaves the routes' parasitics stale
