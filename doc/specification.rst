@@ -862,7 +862,7 @@ Top        488.754 x 195.480       95,542
 
 The core clock enters at the southwest corner. The top builds its own trunk,
 unbranched from the corner pin to the centre of the spine, on M7 and M6 at
-double width and double spacing. From there a balanced tree feeds the column
+the minimum width and double spacing. From there a balanced tree feeds the column
 taps east and west, and each tap feeds the north and south partition pins by
 matched stubs and the top's own leaf trees. The budget, with the 5% derates
 and the clock port's driving cell (about 25 ps), is 330 ps nominal from the

@@ -238,12 +238,11 @@ global_connect
 # Non-default rule and layers
 # ============================================================================
 
-# Triple width and double spacing on M6 and M7, which global routing gives
-# to the trunk. The kit bars a width that is an even multiple of the
-# minimum on M6 and M7 (M6.W.3, M7.W.3, run R6). The way down to the buffer
-# pins keeps the default width, since a wider M4 or M5 wire breaks the
-# kit's rectangle-only rule where it turns.
-create_ndr -name clock_trunk_rule -width {M1:M5 *1 M6:M7 *3 M8:M9 *1} \
+# Double spacing on M6 and M7, at the minimum width. The kit bars a width
+# that is an even multiple of the minimum there (M6.W.3, M7.W.3, run R6),
+# and at three times the minimum the global router found 181 to 600 tracks
+# of overflow on the trunk and stub nets (run R8).
+create_ndr -name clock_trunk_rule -width {M1:M9 *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 set trunk_nets [concat [list $port_net $trunk_net $spine_net] $branch_nets $tap_nets]
 foreach net $trunk_nets {

@@ -163,11 +163,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_repair.tcl
 
-# Hold margin (ps) of the repair on global routes, above HOLD_SLACK_MARGIN
-# for the change that the next global route brings, and the slow-corner
-# slew (ps) at a clock leaf's sinks above which its driver is raised to the
-# largest tree buffer (the clock-pin limit is 60 ps at typical)
-export TOP_ROUTE_HOLD_MARGIN  = 20
+# New hold buffers allowed in each round of repair on global routes (% of
+# instances), and the slow-corner slew (ps) at a clock buffer's sinks above
+# which it is raised to the largest tree buffer (the clock-pin limit is 60
+# ps at typical)
+export TOP_ROUTE_HOLD_BUFFERS = 3
 export TOP_CLOCK_LEAF_SLEW    = 45
 
 # ============================================================================

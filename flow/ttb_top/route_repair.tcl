@@ -14,9 +14,6 @@
 # A hold margin of 20 ps on these routes found 4,249 endpoints, and hold
 # repair then stalled on one for over 1,400 passes, so repair keeps the
 # flow's margin and at most TOP_ROUTE_HOLD_BUFFERS percent of new buffers.
-if { ![info exists ::env(TOP_ROUTE_HOLD_BUFFERS)] } {
-  set ::env(TOP_ROUTE_HOLD_BUFFERS) 3
-}
 
 set block [ord::get_db_block]
 
