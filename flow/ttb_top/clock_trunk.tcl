@@ -238,16 +238,18 @@ global_connect
 # Non-default rule and layers
 # ============================================================================
 
-# Double spacing on M6 and M7, at the minimum width. The kit bars a width
-# that is an even multiple of the minimum there (M6.W.3, M7.W.3, run R6),
-# and at three times the minimum the global router found 181 to 600 tracks
-# of overflow on the trunk and stub nets (run R8).
+# Double spacing on M6 and M7, at the minimum width, for the nets along the
+# spine. The kit bars a width that is an even multiple of the minimum there
+# (M6.W.3, M7.W.3, run R6). The taps' nets and the stubs that clock_finish.tcl
+# cuts from them keep the default rule: with the rule, global routing left
+# 1,000 to 1,600 tracks of overflow on each stub at the partitions' clock
+# pins and did not converge (runs R8 and R9).
 create_ndr -name clock_trunk_rule -width {M1:M9 *1} \
   -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
-set trunk_nets [concat [list $port_net $trunk_net $spine_net] $branch_nets $tap_nets]
-foreach net $trunk_nets {
+foreach net [concat [list $port_net $trunk_net $spine_net] $branch_nets] {
   assign_ndr -ndr clock_trunk_rule -net [$net getName]
 }
+set trunk_nets [concat [list $port_net $trunk_net $spine_net] $branch_nets $tap_nets]
 
 # Repair and later clock steps leave the trunk and lane clocks as built
 foreach net [concat $trunk_nets $lane_clock_nets] {
