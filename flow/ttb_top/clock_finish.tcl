@@ -246,7 +246,6 @@ foreach column [lsort -integer [dict keys $column_registers]] {
         clock_stub_delay_${column}_$step]
       set_dont_touch [get_nets [$stub_net getName]]
       set stub_net [[$buffer findITerm Y] getNet]
-      assign_ndr -ndr clock_trunk_rule -net [$stub_net getName]
       set_dont_touch [get_nets [$stub_net getName]]
     } else {
       utl::warn FLW 813 [format "East strip registers %.1f ps later than column 3's partitions" $mismatch]
