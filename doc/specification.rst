@@ -845,16 +845,26 @@ nm.
 9.3 RTL freeze
 --------------
 
-The RTL is frozen at commit ``dc8a5f6`` (the last change under ``rtl/``),
-with the outlines listed below. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, and is recorded in
-``runs/``.
+The RTL was frozen at commit ``dc8a5f6``. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and is recorded in
+``runs/``. The changes since the freeze are listed below.
+
+=========  ==================================  ==========================================
+Commit     Change                              Reason
+=========  ==================================  ==========================================
+8451c3d    ``elastic_buffer.sv``: pointer      the top's gate-level simulation fired them
+           assertions start after the first    from a random start, before the first
+           clear                               clear (run R6, ``runs/t_r8_port_band.rst``)
+=========  ==================================  ==========================================
+
+The outlines are listed below. The top die grew by the port band of section
+9.2 after the freeze, with the partition unchanged.
 
 =========  ======================  ============
 Level      Die (um)                Area (um2)
 =========  ======================  ============
 Partition  96.768 x 47.520         4,598
-Top        488.754 x 195.480       95,542
+Top        494.100 x 197.640       97,654
 =========  ======================  ============
 
 10 Clock trees

@@ -29,6 +29,8 @@ P10     partition  routed, GDS, full sign-off      +47.7      0          +8.5 (F
 P11     partition  P10 database, full sign-off     +47.7      0          +8.5 (FF)    0            0          2,486 placed  ``p10_routed.rst``
 P12     partition  lane inputs at the pin, GDS     +46.5      0          +5.7 (FF)    0            0          2,526 placed  ``p12_lane_pin.rst``
 P13     partition  P12 on shared scan hooks        +43.3      0          +7.7 (FF)    0            0          2,528 placed  ``p12_lane_pin.rst``
+P14     partition  P13 after the RTL change of     +37.4      0          +5.9 (FF)    0            0          2,539 placed  ``t_r8_port_band.rst``
+                   section 9.3, GDS, sign-off
 T3      top        placement                       -367       -4,004     -622         0            not run    3,335 cells   ``t05_register_merge.rst``
 T5      top        placement, real SDC             -363       -8,173     -633         0            not run    3,381 cells   ``t05_register_merge.rst``
 T6      top        placement, pair_link kept       -202       -2,016     -633         0            not run    3,459 cells   ``t05_register_merge.rst``
@@ -40,6 +42,16 @@ R6      top        routed on P13 views, GDS        -99.0      -582.7     -54.1 (
 E1      top        post-route ECO on R5, failed    not run    not run    not run      not run      504,000+   not run       ``t_r5_routed.rst``
 R7      top        R6 with repair after global     not run    not run    not run      0            not run    not run       ``t_r5_routed.rst``
                    route, DPL-0036
+R8      top        port band, stopped in global    not run    not run    not run      1,451 after  not run    not run       ``t_r8_port_band.rst``
+                   route (trunk rule overflow)                                         86 passes
+R9      top        trunk rule at minimum width,    not run    not run    not run      1,866 after  not run    not run       ``t_r8_port_band.rst``
+                   stopped in global route                                             64 passes
+R10     top        taps without the rule, stopped  not run    not run    not run      not          not run    not run       ``t_r8_port_band.rst``
+                   in global route                                                     converged
+E2      top        post-route ECO on R6, every     -321.6     -601.5     0 misses     not run      0 router   not run       ``t_r8_port_band.rst``
+                   net routed again                                                                 (FF)
+R11     top        port band, repair on routes,    +10.8      0          -8.3 (FF)    0            0 router   27,017 cells  ``t_r8_port_band.rst``
+                   GDS, sign-off but DRC, IR, LVS
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

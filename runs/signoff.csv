@@ -3,16 +3,16 @@ ttb_pair,bench_cycles_per_crossing,25
 ttb_pair,bench_release_to_bank_cycles,29
 ttb_pair,bench_traffic_end_ns,96926
 ttb_pair,bench_traffic_start_ns,94078
-ttb_pair,cell_area_um2,2527.94
+ttb_pair,cell_area_um2,2538.79
 ttb_pair,core_area_um2,4291.42
 ttb_pair,die_area_um2,4598.42
 ttb_pair,excepted_endpoints,472
 ttb_pair,exceptions,15
-ttb_pair,hold_slack_ns,0.007746
+ttb_pair,hold_slack_ns,0.005853
 ttb_pair,max_delays_ns,1.2
 ttb_pair,period_ns,1
-ttb_pair,power_mw,3.718
-ttb_pair,setup_slack_ns,0.043318
-ttb_pair,synth_cells,14010
+ttb_pair,power_mw,3.726
+ttb_pair,setup_slack_ns,0.037411
+ttb_pair,synth_cells,14148
 ttb_pair,timed_endpoints,13152
-ttb_pair,wire_length_um,69312.8
+ttb_pair,wire_length_um,70206.2

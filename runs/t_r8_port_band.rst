@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. t_r8_port_band.rst
-.. Partition P14 and top runs R8 and R9: port band, repair on routes
+.. Partition P14 and top runs R8 to R11: port band, repair on routes
 .. ===========================================================================
 
-===========================================================
-Partition P14 and Top Runs R8 and R9: Port Band and Repair
-===========================================================
+============================================================
+Partition P14 and Top Runs R8 to R11: Port Band and Repair
+============================================================
 
 1 Setting
 =========
@@ -128,8 +128,8 @@ and stalled on ``u_deskew.vote_crossing_first[50]/SI`` at -12.0 ps for
 over 1,400 passes, so the hook keeps the flow's 10 ps and a bound of 3% new
 buffers. The trial was stopped there.
 
-6 Run R8
-========
+6 Runs R8 to R10
+================
 
 Run R8 built the top with the changes above, with the trunk rule at three
 times the minimum width, which R6's DRC had asked for. Its first global
@@ -149,5 +149,131 @@ Net                                    Overflow (tracks)
 
 The run was stopped. M6 and M7 allow only widths of 0.032, 0.16, 0.288,
 0.416 and 0.544 um (LEF58_WIDTHTABLE), and the deck bars even multiples of
-the minimum. The rule now keeps the minimum width and double spacing, and
-run R9 starts again from synthesis.
+the minimum. Run R9 started again from synthesis with the rule at the
+minimum width and double spacing. Its first global route again did not
+converge, with the overflow now almost all on the stubs from the column taps
+to the partitions' clock pins, at the south partitions' inner edge (y = 50
+um), after 64 extra passes:
+
+=====================================  =================
+Net                                    Overflow (tracks)
+=====================================  =================
+``clock_stub_delay_2_2_out9559``       1,597
+``clock_stub_delay_1_0_out9555``       1,397
+``clock_stub_delay_0_0_out9553``       997
+``clock_spine``, ``clock_trunk``       181, 179
+=====================================  =================
+
+The router had already given up the rule on some of them::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_stub_delay_3_0_out9560
+
+R6 had routed the same rule on the same nets; what the port band changed at
+the partitions' inner edges was not found. The taps' nets now keep the
+default rule, and run R10 started again from the clock tree. Its first
+global route still gave up the rule on a stub after 44 extra passes, since
+``clock_finish.tcl`` assigned the rule to each stub that its delay buffers
+cut. That assignment was removed, and run R11 starts again from the clock
+tree.
+
+7 Top LVS stand-in
+==================
+
+``signoff``'s LVS of the top could not run on R6: its process reached the
+machine's 47 GB and was killed. ``make top-lvs`` (``scripts/top_lvs.py``)
+stands in for it. It extracts the top's GDS on M1 to M7 with KLayout, takes
+each partition and SRAM as its LEF pins and each standard cell by its pin
+labels, and compares the result, supplies included, with the final netlist.
+It does not look inside the partitions, the SRAMs or the standard cells.
+Its runs on R6 are listed below.
+
+=====================================  ===========  ===================================
+Input                                  Result       Reported
+=====================================  ===========  ===================================
+R6 as routed                           PASS         25,363 cells, 24 macros, 28,337
+                                                    nets, 1,440 pins; 1.0 GB, 123 s
+Netlist with A and B of NAND2          FAIL         nets ``_00694_``, ``_00695_``,
+``_15728_`` swapped                                 instance ``_15728_``
+GDS with the V1 on ``_15728_/Y``       FAIL         net ``_06676_``, instance
+removed                                             ``_15728_``
+GDS with an M2 box joining             FAIL         both nets, instances ``_15730_``
+``_06676_`` and ``_06678_``                         and ``_15731_``
+Missing GDS, 20 s time limit, 1 GB     FAIL         missing input, time-out, status 1
+memory limit
+=====================================  ===========  ===================================
+
+8 Post-route ECO on R6 (run E2)
+===============================
+
+``eco.tcl`` now takes the wires off every signal net after its repair, and
+routes the whole design again on the guides of an incremental global
+route. Kept wires had made the first pass diverge (run E1), and on a copy of
+R6 with no change at all the incremental route stopped at 40% of the die::
+
+    [ERROR DRT-1231] Pin u_crossbar.word_pipe\[211\]$_DFF_P_/SI does not have access point
+
+On a copy of R6 (4 threads), the ECO repaired 381 slew misses down to 55,
+and hold from -54.1 to +10.0 ps at FF on extracted wires, changing 1,087
+nets. The whole route then ended with 0 violations after 9,684 in its first
+pass, in 85 minutes with the repair. The flow's final report on the result
+is listed below.
+
+==============================  ==================  ==================
+Figure (flow's final report)    R6                  E2
+==============================  ==================  ==================
+Setup, worst                    -91.3 ps            -321.6 ps
+Setup, total                    -579.5 ps           -601.5 ps
+Hold misses                     89                  0
+Slew misses                     not recorded        260
+Capacitance misses              not recorded        17
+==============================  ==================  ==================
+
+Hold is mended, but the new global route gave other detours than those
+the repair read, and setup and slew got worse. A routed ECO needs the
+guides of the base run kept for the nets that it does not touch; E2 is
+not used.
+
+9 Run R11
+=========
+
+Run R11 is R10 with the stubs on the default rule. Each of its three global
+routes gave up the rule on ``clock_spine`` and ``clock_trunk`` at the
+centre buffer after about 60 extra passes and then ended with no overflow
+(642,570 um, 644,472 um and 642,390 um). The repair on global routes read
+as listed below (flow's estimates on each route).
+
+=========================  ===========  ===========  ===========  ===========
+Point                      Slew misses  Setup, slow  Hold, slow   Hold, fast
+=========================  ===========  ===========  ===========  ===========
+First route                223          -610.6 ps    +8.7 ps      -12.3 ps
+After round 1's route      91           -351.0 ps    +19.7 ps     +5.9 ps
+After round 2's route      64           -63.0 ps     +24.9 ps     -0.6 ps
+=========================  ===========  ===========  ===========  ===========
+
+``repair_design`` legalised its own buffers this time, and 188 and 55
+cells were moved onto rows before legalisation. Detailed routing ended with
+0 violations after 9,760 in the first pass (3,088 s).
+
+``signoff run signoff/ttb_top.toml --only`` with every check but the
+function group (run on the changed RTL before), power, IR drop, DRC and
+LVS gave the results listed below against R6.
+
+==========================  ==========================  ==========================
+Check                       R6                          R11
+==========================  ==========================  ==========================
+electrical, slew at SS      358 pins, worst 1,224 ps    29 pins, worst 714.7 ps
+electrical, capacitance     1 pin                       none
+electrical, port buffers    1,070 ports without         every port buffered
+slack, setup at SS          -99.0 ps                    +10.8 ps func, +294.2 shift
+slack, hold at FF           -54.1 ps, 75 endpoints      -8.3 ps, 8 endpoints
+clocks, clock-pin slew TT   123.0 ps on 28 pins         61.8 ps on 2 pins (ring)
+gatesim                     fails from random start 2   every run passes
+==========================  ==========================  ==========================
+
+The other checks run (placement, size, structure, equiv, grid, crossings,
+parasitics, corners, macros, rtl, routing, constrained, exceptions, sdc,
+levels) pass. ``make top-lvs`` passes on R11 (27,017 cells, 24 macros and
+29,951 nets matched, none unmatched), ``make top-scan-check`` shifts 512
+bits through all 35 chains, and ``make targets`` meets every target (2.50:1,
+6.5% SLVT, 2.16 um channels, 16 of 16 SRAM pin groups). DRC, IR drop and the
+tool's LVS were not run on R11.

@@ -10,11 +10,12 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 ![Partition after routing](runs/ttb_pair_routed.png)
 
 The design is **not signed off**. The partition `ttb_pair` is signed off
-(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P13). The top level
-is routed with no router violation and streamed to GDS (run R6), and its
-sign-off fails on slew, timing after routing and the gate-level simulation
-from a random start. The open items are listed in `signoff/pending` and
-below.
+(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P14). The top level
+is routed with no router violation and streamed to GDS (run R11). Its
+sign-off passes everything run so far except slew on 29 pins, hold at FF on
+8 endpoints (by up to 8.3 ps) and the checks named in `signoff/pending`;
+DRC, IR drop and the tool's LVS were not run on R11. The open items are
+listed in `signoff/pending` and below.
 
 ![Top after routing](runs/ttb_top_routed.png)
 
@@ -29,75 +30,67 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` |
 | Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.18% branches | `signoff run signoff/ttb_top.toml --only lock,design,bench,coverage,mutants` |
 | Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
-| Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, run P13 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/ttb_pair.toml --record`, run P13 |
-| Partition cells | 23,000 planned | 14,010 (synthesis), 15,068 (routed) | run P13 |
-| Partition setup, SS | 0 or more | +43.3 ps func, +371.7 ps shift | `signoff run signoff/ttb_pair.toml`, run P13 |
-| Partition hold, FF | 0 or more | +7.7 ps | same run |
+| Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, run P14 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/ttb_pair.toml`, run P14 (and with `--record`) |
+| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run P14 |
+| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | `signoff run signoff/ttb_pair.toml`, run P14 |
+| Partition hold, FF | 0 or more | +5.9 ps | same run |
 | Lane clock insertion and skew | 350 ps, 80 ps | 215.8 ps, 47.8 ps (SS, all 16 lanes) | `make flat-timing` on runs P13 and R6 |
-| Gray bus delay and spread | 700 ps, 150 ps | 122.5 ps, 57.1 ps (SS); 62.6 ps, 29.8 ps (FF) | `make gray-bus` on run P13 |
-| Partition static IR drop | 1.0% | 0.48% | run P13 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations | run P13 |
-| Partition utilization | 58% within 2 points | 59.3% routed | `make targets` on run P13 |
-| SLVT share | 28% of cells or less | 0% (partition), 7.1% (top) | `make targets` on runs P13 and R6 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P13 and R6 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run R6 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P13, `make top-scan-check` on R6 |
+| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF) | `make gray-bus` on run P14 |
+| Partition static IR drop | 1.0% | 0.40% | run P14 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations | run P14 |
+| Partition utilization | 58% within 2 points | 59.5% routed | `make targets` on run P14 |
+| SLVT share | 28% of cells or less | 0% (partition), 6.5% (top) | `make targets` on runs P14 and R11 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P14 and R11 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run R11 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P13, `make top-scan-check` on runs P14 and R11 |
 | core_clk insertion and skew, whole chip | 590 ps, 100 ps | 550.3 ps, **161.1 ps** (SS) | `make flat-timing` on runs P13 and R6 |
 | Boundary paths, flat | 0 or more | **-496.5 ps** setup (`scan_in[31]`, func, SS), **-4.1 ps** hold (FF) | same run |
-| Top router violations | 0 | 0, global route without overflow | run R6 |
-| Top DRC | no class beyond a stock block's | **M6.W.3, M7.W.3**, 23 markers on the clock trunk | `signoff run signoff/ttb_top.toml --only drc`, run R6 |
-| Top LVS | clean | **not run**: the `signoff` process exceeds the machine's 47 GB (`tool:` row) | `--only lvs`, run R6 |
+| Top router violations | 0 | 0, global route without overflow | run R11 |
+| Top DRC | no class beyond a stock block's | **not run on R11**; R6: M6.W.3, M7.W.3, 23 markers on the clock trunk | `signoff run signoff/ttb_top.toml --only drc`, run R6 |
+| Top LVS | clean | **not run** by `signoff`, whose process exceeds the machine's 47 GB (`tool:` row); the top alone with black-box partitions and SRAMs: pass, 27,017 cells and 29,951 nets | `--only lvs` on R6; `make top-lvs` on R11 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written | `make -j2 handoff` on runs P13 and R6 |
-| Top static IR drop | 1.5% | 1.24% VDD, 1.18% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R6 |
-| Top clock-pin slew, TT | 60 ps | **123.0 ps**, 28 of 5,633 pins over | `signoff run signoff/ttb_top.toml --only clocks,...`, run R6 |
-| Top setup, SS | 0 or more | **-99.0 ps** (`scan_in[31]` in func mode) | `signoff run signoff/ttb_top.toml`, run R6 |
-| Top hold, FF | 0 or more | **-54.1 ps**, 75 endpoints | same run |
-| Top slew | 320 ps | **358 pins over** at SS, worst 1,224 ps | same run |
-| Top gate-level simulation | every test, four starts | **fails from random start 2** (partition RTL assertion) | same run |
+| Top static IR drop | 1.5% | not run on R11; R6: 1.24% VDD, 1.18% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R6 |
+| Top clock-pin slew, TT | 60 ps | **61.8 ps**, 2 of 5,633 pins over (ring clock) | `signoff run signoff/ttb_top.toml --only ...` (every check but the function group, power, IR, DRC and LVS), run R11 |
+| Top setup, SS | 0 or more | +10.8 ps func, +294.2 ps shift | same run |
+| Top hold, FF | 0 or more | **-8.3 ps**, 8 endpoints | same run |
+| Top slew, capacitance, port buffers | 320 ps; Liberty; every port | **29 pins over** at SS, worst 714.7 ps; none over; every port buffered | same run |
+| Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
+| Top bench, coverage, mutants on the changed RTL | pass | pass | `signoff run signoff/ttb_top.toml --only lock,design,bench,coverage,mutants` |
 
 ## Open items
 
-- Top slew and timing after routing. The top repairs timing on global-route
-  parasitics only, since design repair after global routing leaves buffers
-  that legalisation cannot place (DPL-0036, again in a trial this session).
-  After detailed routing 358 pins miss the slew limit and hold misses by up
-  to 54 ps at FF (run R6). The post-route ECO stage (`make top-eco`) repairs
-  both, but its incremental detailed route diverges, so it is not part of
-  `make signoff` (`runs/t_r5_routed.rst`).
-- Scan inputs in func mode. `scan_in[31]` reaches its partition across the
-  die with no buffer and misses setup by 99 ps at SS in func mode (497 ps in
-  flat timing).
-- Port buffers. 1,070 top ports reach a partition pin or a flop with no
-  buffer, because the band between die and core has no rows.
-- core_clk skew over top and partition registers is 161 ps against 100
-  (flat timing); insertion is 550 ps against 590.
-- The ring clock's leaf buffers stand up to 100 um from their registers,
-  which gave 74 ps of clock slew at TT against 60 in run R5.
-- Gate-level simulation of the top fails from a random start: the elastic
-  buffer's pointer assertions fire before the first clear. They need a
-  first-clear guard in `rtl/elastic_buffer.sv`, which changes the
-  partition's RTL and means rebuilding both levels.
-- The whole top sign-off run was stopped by the machine's memory limit
-  (the `signoff` process reached 43 GB), so its checks were completed in
-  smaller `--only` runs. LVS of the top could not run at all: `--only lvs`
-  alone grew to 49 GB and was killed. It stands in `signoff/pending` as a
-  `tool:` row, and no project check stands in for it yet.
-- DRC of the top breaks M6.W.3 and M7.W.3 (23 markers) on the clock
-  trunk, whose non-default rule doubled the wire width, an even multiple of
-  the minimum that the kit bars. The trunk hook now triples it; no run has
-  built that yet. An earlier top DRC run found front-end markers inside
-  every partition copy, which came from a GDS merged with unresolved LEF
-  paths after a build folder was moved (`runs/t_r5_routed.rst`, section 9).
+- Top slew and hold after routing. The top repairs design and timing on
+  global-route parasitics in two rounds, each followed by a new global
+  route, and the last round's new routes are not repaired: 29 pins miss the
+  slew limit (worst 714.7 ps at an SRAM data pin) and 8 endpoints miss hold
+  at FF by up to 8.3 ps (run R11). The post-route ECO (`make top-eco`) now
+  routes clean, but it routes the whole design again, which made setup and
+  slew worse on R6 (run E2); it needs the base run's guides kept for the
+  nets that it does not touch.
+- The ring clock's tree leaves 2 register clock pins at 61.8 ps of slew at
+  TT against 60 (run R11).
+- The global router gives up the trunk's double-spacing rule at the centre
+  buffer (GRT-0273) after some 60 extra passes, in each of the three global
+  routes of the stage; the cause in the new floorplan was not found.
+- core_clk skew over top and partition registers was 161 ps against 100 in
+  flat timing on R6; the trunk at the minimum width raises the insertion.
+- DRC and IR drop of the top were not run on R11. LVS of the top could not
+  run in `signoff` (its process reached 43 to 49 GB of the machine's 47 GB
+  on R6); `make top-lvs` stands in, with the partitions and SRAMs as black
+  boxes, and passes on R11.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
 
 ## RTL freeze
 
-The RTL is frozen at commit `dc8a5f6`, with a partition die of 96.768 x
-47.520 um (4,598 um2) and a top die of 488.754 x 195.480 um (95,542 um2),
-as derived in section 9 of the specification.
+The RTL was frozen at commit `dc8a5f6`. One change followed, with its
+reason from a report: the elastic buffer's pointer assertions start after
+the first clear (commit `8451c3d`, `runs/t_r8_port_band.rst`). The netlist
+is equivalent, and both levels were built again from it. The partition die
+is 96.768 x 47.520 um (4,598 um2) and the top die 494.100 x 197.640 um
+(97,654 um2), as derived in section 9 of the specification.
 
 ## Build and test
 
@@ -125,7 +118,10 @@ Each stage is rebuilt when the checksum of its inputs changes (settings,
 RTL, constraints, hooks and the partition's views), not by file dates.
 The project's own checks are `make scan-check` and `make top-scan-check`
 (scan shift through every chain), `make flat-timing`, `make gray-bus`,
-`make targets`, `make four-state` and `make model-check`.
+`make targets`, `make four-state` and `make model-check`. `make top-lvs`
+stands in for the sign-off LVS of the top, which outgrows the machine's
+memory: it compares the top's GDS with its netlist, with the partitions and
+SRAMs as black boxes matched by their LEF pins.
 
 `build/` is a scratch folder and is never committed.
 
