@@ -5,10 +5,8 @@
 
 # Run by 'make top-eco' in the eco variant. TOP_ECO_SOURCE is the routed
 # database of the base variant; the result is this variant's 6_1_fill.odb,
-# from which the stock report and GDS steps go on. Its detailed routing has
-# not yet completed on a routed top: the first pass grew to 504,000
-# violations by 40% of the die (runs/t_r5_routed.rst), so make signoff does
-# not call it.
+# from which the stock report and GDS steps go on. make signoff does not
+# call it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -210,24 +208,26 @@ check_placement -verbose
 # Routing
 # ============================================================================
 
-# Nets whose pins changed, moved or are new lose their wires and are
-# routed again; the rest keep theirs.
+# Nets whose pins changed, moved or are new get new guides. Every signal
+# net then loses its wires and the whole design is routed again on the
+# guides. With the untouched wires kept, the first pass grew to 504,000
+# violations (run E1), and on a database with no change at all it stopped
+# at 40% with DRT-1231 on a pin of an untouched net.
 set changed 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
     continue
   }
   set name [$net getName]
-  if { [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net] } {
-    continue
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] } {
+    incr changed
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets changed, every signal net routed again"
 
 global_route -end_incremental
 
