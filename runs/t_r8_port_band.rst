@@ -277,3 +277,11 @@ levels) pass. ``make top-lvs`` passes on R11 (27,017 cells, 24 macros and
 bits through all 35 chains, and ``make targets`` meets every target (2.50:1,
 6.5% SLVT, 2.16 um channels, 16 of 16 SRAM pin groups). DRC, IR drop and the
 tool's LVS were not run on R11.
+
+``make flat-timing`` on P14 and R11 (func mode, SS) gave a core_clk
+insertion of 458.0 ps (limit 590) and a skew of 103.7 ps (limit 100, missed)
+over 17,360 registers, lane clocks within 230.6 ps and 46.2 ps, and every
+boundary path met (setup +25.9 ps, hold +37.1 ps). At FF the
+partition-to-top hold missed by 7.1 ps (``u_pair1`` bank data to its SRAM's
+``wdata_in[5]``). R6 had read 550.3 ps, 161.1 ps and -496.5 ps setup.
+``signoff run --only ir`` on R11 passes: 1.21% on VDD and 1.22% on VSS.

@@ -14,7 +14,7 @@ The design is **not signed off**. The partition `ttb_pair` is signed off
 is routed with no router violation and streamed to GDS (run R11). Its
 sign-off passes everything run so far except slew on 29 pins, hold at FF on
 8 endpoints (by up to 8.3 ps) and the checks named in `signoff/pending`;
-DRC, IR drop and the tool's LVS were not run on R11. The open items are
+DRC, power and the tool's LVS were not run on R11. The open items are
 listed in `signoff/pending` and below.
 
 ![Top after routing](runs/ttb_top_routed.png)
@@ -35,7 +35,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run P14 |
 | Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | `signoff run signoff/ttb_pair.toml`, run P14 |
 | Partition hold, FF | 0 or more | +5.9 ps | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 215.8 ps, 47.8 ps (SS, all 16 lanes) | `make flat-timing` on runs P13 and R6 |
+| Lane clock insertion and skew | 350 ps, 80 ps | 230.6 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on runs P14 and R11 |
 | Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF) | `make gray-bus` on run P14 |
 | Partition static IR drop | 1.0% | 0.40% | run P14 |
 | Partition DRC, LVS, routing | clean | clean, 0 router violations | run P14 |
@@ -44,13 +44,13 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P14 and R11 |
 | Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run R11 |
 | Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P13, `make top-scan-check` on runs P14 and R11 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 550.3 ps, **161.1 ps** (SS) | `make flat-timing` on runs P13 and R6 |
-| Boundary paths, flat | 0 or more | **-496.5 ps** setup (`scan_in[31]`, func, SS), **-4.1 ps** hold (FF) | same run |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 458.0 ps, **103.7 ps** (SS) | `make flat-timing` on runs P14 and R11 |
+| Boundary paths, flat | 0 or more | +25.9 ps setup (func, SS); **-7.1 ps** hold at FF, partition to SRAM data pin | same run |
 | Top router violations | 0 | 0, global route without overflow | run R11 |
 | Top DRC | no class beyond a stock block's | **not run on R11**; R6: M6.W.3, M7.W.3, 23 markers on the clock trunk | `signoff run signoff/ttb_top.toml --only drc`, run R6 |
 | Top LVS | clean | **not run** by `signoff`, whose process exceeds the machine's 47 GB (`tool:` row); the top alone with black-box partitions and SRAMs: pass, 27,017 cells and 29,951 nets | `--only lvs` on R6; `make top-lvs` on R11 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written | `make -j2 handoff` on runs P13 and R6 |
-| Top static IR drop | 1.5% | not run on R11; R6: 1.24% VDD, 1.18% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R6 |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.22% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R11 |
 | Top clock-pin slew, TT | 60 ps | **61.8 ps**, 2 of 5,633 pins over (ring clock) | `signoff run signoff/ttb_top.toml --only ...` (every check but the function group, power, IR, DRC and LVS), run R11 |
 | Top setup, SS | 0 or more | +10.8 ps func, +294.2 ps shift | same run |
 | Top hold, FF | 0 or more | **-8.3 ps**, 8 endpoints | same run |
@@ -73,9 +73,9 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 - The global router gives up the trunk's double-spacing rule at the centre
   buffer (GRT-0273) after some 60 extra passes, in each of the three global
   routes of the stage; the cause in the new floorplan was not found.
-- core_clk skew over top and partition registers was 161 ps against 100 in
-  flat timing on R6; the trunk at the minimum width raises the insertion.
-- DRC and IR drop of the top were not run on R11. LVS of the top could not
+- core_clk skew over top and partition registers is 103.7 ps against 100
+  in flat timing at SS (insertion 458.0 ps against 590, runs P14 and R11).
+- DRC and power of the top were not run on R11 (IR drop passes). LVS of the top could not
   run in `signoff` (its process reached 43 to 49 GB of the machine's 47 GB
   on R6); `make top-lvs` stands in, with the partitions and SRAMs as black
   boxes, and passes on R11.
