@@ -49,7 +49,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top router violations | 0 | 0, global route without overflow | run R11 |
 | Top DRC | no class beyond a stock block's | **not run on R11**; R6: M6.W.3, M7.W.3, 23 markers on the clock trunk | `signoff run signoff/ttb_top.toml --only drc`, run R6 |
 | Top LVS | clean | **not run** by `signoff`, whose process exceeds the machine's 47 GB (`tool:` row); the top alone with black-box partitions and SRAMs: pass, 27,017 cells and 29,951 nets | `--only lvs` on R6; `make top-lvs` on R11 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written | `make -j2 handoff` on runs P13 and R6 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written on runs P13 and R6; **not yet written** for P14 and R11 | `make -j2 handoff` |
 | Top static IR drop | 1.5% | 1.21% VDD, 1.22% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R11 |
 | Top clock-pin slew, TT | 60 ps | **61.8 ps**, 2 of 5,633 pins over (ring clock) | `signoff run signoff/ttb_top.toml --only ...` (every check but the function group, power, IR, DRC and LVS), run R11 |
 | Top setup, SS | 0 or more | +10.8 ps func, +294.2 ps shift | same run |
