@@ -9,7 +9,7 @@ STA            ?= sta
 CHECK_THREADS  ?= 3
 CHECKS         := $(CURDIR)/build/checks
 CHECK_PAIR     := $(BUILD)/ttb_pair/results/asap7/ttb_pair/base
-CHECK_TOP      := $(BUILD)/ttb_top/results/asap7/ttb_top/base
+CHECK_TOP      := $(BUILD)/ttb_top/results/asap7/ttb_top/eco
 
 STA_CHECK       = FLOW_HOME=$(FLOW_HOME) $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 OPENROAD_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
@@ -87,8 +87,8 @@ targets:
 # chains are then traced through them, and a shift runs through all 35
 # chains in the top netlist together with the partition's.
 TOP_SCAN_CHAINS       := 32 core_clk 33 core_clk 34 ring_clk
-TOP_SCAN_ODB          ?= $(TOP_RESULTS)/6_final.odb
-TOP_SCAN_NETLIST      ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_ODB          ?= $(TOP_SIGNED)/6_final.odb
+TOP_SCAN_NETLIST      ?= $(TOP_SIGNED)/6_final.v
 TOP_SCAN_PAIR_ODB     ?= $(CHECK_PAIR)/6_final.odb
 TOP_SCAN_PAIR_NETLIST ?= $(CHECK_PAIR)/6_final.v
 TOP_SCAN_DIR           = $(CHECKS)/scan_top
@@ -116,7 +116,7 @@ top-scan-check: top-scan-chains
 .PHONY: top-lvs
 
 top-lvs:
-	LVS_RESULTS=$(TOP_RESULTS) LVS_PARTITION_LEF=$(BUILD)/ttb_pair/abstract/ttb_pair.lef \
+	LVS_RESULTS=$(TOP_SIGNED) LVS_PARTITION_LEF=$(BUILD)/ttb_pair/abstract/ttb_pair.lef \
 	    LVS_DIR=$(CHECKS)/top_lvs FLOW_HOME=$(FLOW_HOME) scripts/top_lvs.sh
 
 # ============================================================================

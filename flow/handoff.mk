@@ -17,7 +17,7 @@ HANDOFF_MODES   := func shift
 # ============================================================================
 
 HANDOFF_RESULTS_ttb_pair ?= $(PAIR_RESULTS)
-HANDOFF_RESULTS_ttb_top  ?= $(TOP_RESULTS)
+HANDOFF_RESULTS_ttb_top  ?= $(TOP_SIGNED)
 HANDOFF_CONFIG_ttb_pair   = $(PAIR_CONFIG)
 HANDOFF_CONFIG_ttb_top    = $(TOP_CONFIG)
 

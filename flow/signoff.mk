@@ -24,9 +24,10 @@ signoff-pair: pair-views
 	    && echo "scan-check pass" >> $(SIGNOFF_LOG) \
 	    || echo "scan-check fail" >> $(SIGNOFF_LOG)
 
-# The top reads the partition's routed views.
+# The top reads the partition's routed views, and signs off after its
+# post-route ECO.
 signoff-top: signoff-pair
-	$(MAKE) --no-print-directory top-final \
+	$(MAKE) --no-print-directory top-eco \
 	    && signoff run signoff/ttb_top.toml --out $(SIGNOFF_OUT)/ttb_top \
 	    && echo "ttb_top signoff pass" >> $(SIGNOFF_LOG) \
 	    || echo "ttb_top signoff fail" >> $(SIGNOFF_LOG)

@@ -8,6 +8,8 @@
 TOP_CONFIG     := $(CURDIR)/flow/ttb_top/config.mk
 TOP_WORK       := $(BUILD)/ttb_top
 TOP_RESULTS    := $(TOP_WORK)/results/asap7/ttb_top/base
+# The results of record: the base run after the post-route ECO
+TOP_SIGNED     := $(TOP_WORK)/results/asap7/ttb_top/eco
 
 ORFS_TOP        = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -99,25 +101,49 @@ top-final: top-inputs
 # Post-route ECO
 # ============================================================================
 
-# eco.tcl repairs slew, capacitance and hold on the base variant's routed
-# database and writes 6_1_fill.odb of the eco variant, from which the stock
-# report and GDS steps go on. The base variant is left as it is. No stage
-# checksum guards this target: it starts from whatever 6_final.odb holds.
-# The synthesis netlist is copied along, so that sign-off can read the eco
-# variant's folder in place of the base's.
+# eco.tcl repairs slew, clock slew, column balance and hold on the base
+# variant's routed database and writes 6_1_fill.odb of the eco variant,
+# from which the stock report and GDS steps go on. The base variant is left
+# as it is. The synthesis netlist is copied along, so that sign-off can read the eco
+# variant's folder in place of the base's. Its settings live here, not in
+# config.mk, whose every change starts the top again from synthesis.
+#   TOP_ECO_SLEW_LIMIT   the constraints' max transition (ps)
+#   TOP_ECO_SLEW_MARGIN  pins are found this many percent under it
+#   TOP_ECO_CLOCK_SLEW   register clock pins over this at the slow corner
+#                        get a stronger leaf buffer: the clock check's 60 ps
+#                        at the typical corner read 69.5 ps at the slow one
+#                        on run R11 for 61.8 ps, about 1.12 times
+#   TOP_ECO_HOLD_MARGIN  hold endpoints under it get buffers (ps)
+#   TOP_ECO_SETUP_FLOOR  but only while their setup slack is over it (ps)
+#   TOP_ECO_STUB_BUFFERS the sizes that a column's stub buffer may take
 TOP_ECO_DIRS    = $(foreach dir,logs objects reports results,$(TOP_WORK)/$(dir)/asap7/ttb_top/eco)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ttb_top/eco
+TOP_ECO_VARS    = TOP_ECO_SLEW_LIMIT=320 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_CLOCK_SLEW=60 \
+                  TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_FLOOR=100 \
+                  TOP_ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+                  TOP_ECO_STUB_BUFFERS="BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L"
 
-top-eco:
+# The stage runs again when the base run's stage checksums, eco.tcl or the
+# settings above change, or when a result is missing.
+TOP_ECO_STAMP   = $(TOP_WORK)/eco.sha1
+
+top-eco: top-final
 	@test -f $(TOP_RESULTS)/6_final.odb || { echo "top-eco: no $(TOP_RESULTS)/6_final.odb"; exit 1; }
-	mkdir -p $(TOP_ECO_DIRS)
-	rm -f $(TOP_ECO_RESULTS)/6_*
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	@sum=$$( (cat $(TOP_WORK)/finish.sha1 flow/ttb_top/eco.tcl; echo '$(TOP_ECO_VARS)') | sha1sum | cut -c1-40 ); \
+	if [ "$$(cat $(TOP_ECO_STAMP) 2>/dev/null)" = "$$sum" ] && \
+	   [ -s $(TOP_ECO_RESULTS)/6_final.odb ] && [ -s $(TOP_ECO_RESULTS)/6_final.gds ]; then \
+	    echo "top-eco: up to date"; exit 0; \
+	fi; \
+	rm -f $(TOP_ECO_STAMP); \
+	mkdir -p $(TOP_ECO_DIRS) && \
+	rm -f $(TOP_ECO_RESULTS)/6_* && \
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/ && \
 	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ttb_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco TOP_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb
-	@test -f $(TOP_ECO_RESULTS)/6_1_fill.odb || { echo "top-eco: eco.tcl failed"; exit 1; }
-	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report
-	$(ORFS_TOP) FLOW_VARIANT=eco do-gds
+	  RUN_LOG_NAME_STEM=6_0_eco TOP_ECO_SOURCE=$(TOP_RESULTS)/6_final.odb $(TOP_ECO_VARS) && \
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report && \
+	$(ORFS_TOP) FLOW_VARIANT=eco do-gds && \
+	echo $$sum > $(TOP_ECO_STAMP) || { echo "top-eco: failed, see $(TOP_WORK)/logs/asap7/ttb_top/eco"; exit 1; }
 
 top-clean:
 	rm -rf $(addprefix $(TOP_WORK)/,logs objects reports results)

@@ -52,7 +52,9 @@ proc read_corner_libraries {corner} {
 # from the clock tree stage (4) on.
 proc level_views {level corner} {
     set signoff  $::project_root/build/signoff/$level
-    set results  $::project_root/build/flow/$level/results/asap7/$level/base
+    # The top's results of record come after its post-route ECO.
+    set variant  [expr {$level eq "ttb_top" ? "eco" : "base"}]
+    set results  $::project_root/build/flow/$level/results/asap7/$level/$variant
     set estimate $::project_root/build/checks/views/$level
 
     if {[file exists $signoff/layout/final.v]} {

@@ -9,7 +9,7 @@ patience = 4
 
 [vars]
 pair_views  = "build/flow/ttb_pair/abstract"
-top_results = "build/flow/ttb_top/results/asap7/ttb_top/base"
+top_results = "build/flow/ttb_top/results/asap7/ttb_top/eco"
 
 [files]
 synth = "$top_results/1_2_yosys.v"

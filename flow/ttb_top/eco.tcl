@@ -1,12 +1,27 @@
 # ============================================================================
 # eco.tcl
-# Post-route slew, capacitance and hold repair
+# Post-route slew, clock-slew and hold repair on the routed top
 # ============================================================================
 
 # Run by 'make top-eco' in the eco variant. TOP_ECO_SOURCE is the routed
 # database of the base variant; the result is this variant's 6_1_fill.odb,
-# from which the stock report and GDS steps go on. make signoff does not
-# call it.
+# from which the stock report and GDS steps go on.
+#
+# The edits are few and placed by rule, not by the resizer: the resizer
+# sees no wire on the nets that it creates (EST-0027), and on run E2 its
+# hold buffers ended up driving long wires, which cost 330 ps of setup once
+# routed. Here
+#   - a net with a sink over the slew limit gets a buffer halfway between
+#     its driver and those sinks, which then drives them;
+#   - a hold endpoint under the margin gets buffers beside its own pin, so
+#     that each new cell drives only a stub;
+#   - a clock buffer whose register pins see too slow an edge is raised one
+#     size.
+# Unchanged cells are locked while the new ones are legalised. Every signal
+# wire is then taken off and the design routed again on the guides: those
+# of the base run for untouched nets, those of an incremental global route
+# for changed ones. With the untouched wires kept, an earlier trial stopped
+# with DRT-1231 on a pin of an untouched net.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -33,9 +48,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Extracted wires for the routed nets, read for each corner: a single
-# read_spef leaves the fast corner's hold a few ps off. New nets carry no
-# wire load until the final report extracts again (EST-0027); the margins
-# allow for that.
+# read_spef leaves the fast corner's hold a few ps off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco_routed.spef
@@ -43,6 +56,16 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Limits and margins (ps). Pins are found against the slew limit less a
+# margin, since routing every net again moves slews a little.
+set slew_limit      $::env(TOP_ECO_SLEW_LIMIT)
+set slew_find       [expr { $slew_limit * (100.0 - $::env(TOP_ECO_SLEW_MARGIN)) / 100.0 }]
+set hold_margin     $::env(TOP_ECO_HOLD_MARGIN)
+set setup_floor     $::env(TOP_ECO_SETUP_FLOOR)
+set clock_slew      $::env(TOP_ECO_CLOCK_SLEW)
+set slew_buffer     $::env(TOP_ECO_SLEW_BUFFER)
+set hold_buffer     $::env(TOP_ECO_HOLD_BUFFER)
 
 proc eco_report { when } {
   puts "eco $when: max slew violations [sta::max_slew_violation_count]"
@@ -59,7 +82,7 @@ eco_report before
 # ============================================================================
 
 # Master and place of every cell and the pins of every signal net, so that
-# changed cells and nets can be told apart after repair.
+# changed cells and nets can be told apart after the edits.
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -84,97 +107,309 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# ============================================================================
-# Repair
-# ============================================================================
-
+# The incremental global route starts from the base run's routes and gives
+# guides to the nets that change until -end_incremental.
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_TOP)/route_layers.tcl
 global_route -start_incremental
 
-# Hold on the partitions' scan inputs. A chain reaches its partition pin
-# from the port through buffers, or straight across the band without rows,
-# where repair cannot place one. A pin under the margin gets two buffers in
-# the core row nearest to it, ahead of hold repair.
+# ============================================================================
+# Helpers
+# ============================================================================
+
+proc micron { dbu_value } {
+  return [expr { double($dbu_value) / $::dbu }]
+}
+
+# A top-level port, not a pin of an instance
+proc is_port { name } {
+  return [expr { [get_pins -quiet $name] eq "" && [get_ports -quiet $name] ne "" }]
+}
+
+# Centre of a pin of an instance or of a port (by name), in microns
+proc pin_point { name } {
+  if { [is_port $name] } {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+  }
+  return [list [micron [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+               [micron [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# The point on a row nearest to x y (microns). Rows stop at the keep-outs
+# around partitions and SRAMs, so the point lies where a cell can stand.
 proc nearest_row_point { x y } {
   set best {}
+  set px [expr { round($x * $::dbu) }]
+  set py [expr { round($y * $::dbu) }]
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    set px [expr { min(max($x, [$box xMin]), [$box xMax]) }]
-    set py [expr { min(max($y, [$box yMin]), [$box yMax]) }]
-    set d [expr { abs($px - $x) + abs($py - $y) }]
+    set rx [expr { min(max($px, [$box xMin]), [$box xMax] - 2 * $::dbu) }]
+    set ry [expr { min(max($py, [$box yMin]), [$box yMax]) }]
+    set d [expr { abs($rx - $px) + abs($ry - $py) }]
     if { $best eq {} || $d < [lindex $best 0] } {
-      set best [list $d $px $py]
+      set best [list $d $rx $ry]
     }
   }
-  return [lrange $best 1 2]
+  return [list [micron [lindex $best 1]] [micron [lindex $best 2]]]
 }
 
-proc driven_by_buffer_or_port { net } {
-  if { [llength [$net getBTerms]] > 0 } {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [string match BUF* [[[$iterm getInst] getMaster] getName]]
+proc pin_names { pins } {
+  return [lmap pin $pins { get_full_name $pin }]
+}
+
+# Pins over the slew limit at a corner, read from the checker's report
+proc slew_violators { corner } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
     }
   }
-  return 0
+  return [lsort -unique $pins]
 }
 
-set hold_buffer BUFx2_ASAP7_75t_R
-set port_buffers 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+proc find_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports -quiet $name]
+  }
+  return $pin
+}
+
+proc is_clock_net { net } {
+  return [expr { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" }]
+}
+
+# ============================================================================
+# 1. Clock slew
+# ============================================================================
+
+# The clock check judges register pins at the typical corner, which the
+# flow does not load; TOP_ECO_CLOCK_SLEW is its limit carried to the slow
+# corner. The leaf buffer of a pin over it is raised one size.
+set clock_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set raised {}
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew <= $clock_slew } {
     continue
   }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if { ![string match scan_in* [[$iterm getMTerm] getName]] || $net eq "NULL"
-         || ![driven_by_buffer_or_port $net] } {
-      continue
-    }
-    set slack [get_property $pin slack_min]
-    puts [format "eco: %s hold slack %.1f ps" [get_full_name $pin] $slack]
-    if { $slack >= $::env(HOLD_SLACK_MARGIN) } {
-      continue
-    }
-    set box [$iterm getBBox]
-    lassign [nearest_row_point [expr { ([$box xMin] + [$box xMax]) / 2 }] \
-               [expr { ([$box yMin] + [$box yMax]) / 2 }]] x y
-    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-    set name eco_hold_[string map {/ _ [ _ ] _} [get_full_name $pin]]
-    foreach stage {0 1} {
-      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
-        -buffer_name ${name}_$stage -net_name ${name}_$stage
-      incr port_buffers
-    }
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  set at [lsearch -exact $clock_sizes $master]
+  puts [format "eco: clock pin %s %.1f ps at slow, driven by %s (%s)" \
+    [get_full_name $pin] $slew [get_full_name $inst] $master]
+  if { $at < 0 || $at == [llength $clock_sizes] - 1 || [get_full_name $inst] in $raised } {
+    continue
+  }
+  set db_inst [$block findInst [get_full_name $inst]]
+  set untouchable [$db_inst isDoNotTouch]
+  $db_inst setDoNotTouch 0
+  replace_cell $inst [lindex $clock_sizes [expr { $at + 1 }]]
+  $db_inst setDoNotTouch $untouchable
+  lappend raised [get_full_name $inst]
+}
+puts "eco: [llength $raised] clock buffers raised: $raised"
+
+# The columns' stub buffers, each of which drives the core clock pins of
+# two partitions, take the size that brings their column closest to the
+# earliest column at the slow corner, and never earlier than it. A late
+# column sets the core clock's skew over all registers, top and
+# partitions (flat timing), where a column earlier than the rest does not.
+proc column_arrival { driver } {
+  set latest 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver/Y]] \
+                 -filter "direction == input"] {
+    set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+  }
+  return $latest
+}
+
+set stubs {}
+foreach pair [get_cells -quiet u_pair*] {
+  set pin [get_pins -quiet [get_full_name $pair]/core_clk]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { [llength $driver] == 1 } {
+    lappend stubs [get_full_name [get_cells -of_objects $driver]]
   }
 }
-puts "eco: $port_buffers hold buffers at partition pins"
+set stubs [lsort -unique $stubs]
+set earliest [tcl::mathfunc::min {*}[lmap stub $stubs { column_arrival $stub }]]
+foreach stub $stubs {
+  set db_stub [$block findInst $stub]
+  set untouchable [$db_stub isDoNotTouch]
+  $db_stub setDoNotTouch 0
+  set master [get_property [get_cells $stub] ref_name]
+  set best [list [expr { [column_arrival $stub] - $earliest }] $master]
+  foreach candidate $::env(TOP_ECO_STUB_BUFFERS) {
+    replace_cell $stub $candidate
+    set late [expr { [column_arrival $stub] - $earliest }]
+    if { $late >= 0 && $late < [lindex $best 0] } {
+      set best [list $late $candidate]
+    }
+  }
+  replace_cell $stub [lindex $best 1]
+  $db_stub setDoNotTouch $untouchable
+  puts [format "eco: column stub %s %s, %.1f ps after the earliest column (was %s)" \
+    $stub [lindex $best 1] [lindex $best 0] $master]
+}
 
-# Port nets run to partition pins across the band without rows, where no
-# buffer can be placed, so repair leaves them alone.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
-    $net setDoNotTouch 1
-    lappend port_nets $net
+# ============================================================================
+# Estimates
+# ============================================================================
+
+# Placement estimates first, then the extracted wires over them: a net that
+# a later edit changes is estimated again from placement, where the
+# resizer alone would give it no wire at all (EST-0027). The clock buffers
+# are raised before this, since replace_cell leaves the estimates stale
+# (EST-0104).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+eco_report estimated
+
+# ============================================================================
+# 2. Slew
+# ============================================================================
+
+# Violating sinks are grouped by net. The new buffer stands halfway between
+# the driver and their centre and drives those sinks; the driver keeps the
+# others and the new buffer.
+set slew_nets [dict create]
+set_max_transition $slew_find [current_design]
+foreach corner $::env(CORNERS) {
+  foreach name [slew_violators $corner] {
+    set pin [find_pin $name]
+    if { $pin eq "" } {
+      puts "eco: slew pin $name not found"
+      continue
+    }
+    if { [is_port $name] } {
+      set net [get_nets -quiet [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    } else {
+      if { [get_property $pin direction] ne "input" } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if { $net eq "" || [is_clock_net $net] } {
+      continue
+    }
+    dict lappend slew_nets [get_full_name $net] $name
   }
 }
+set_max_transition $slew_limit [current_design]
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-if { [worst_slack -max] < 0 } {
-  repair_timing -setup
+set slew_buffers 0
+dict for {net_name sinks} $slew_nets {
+  set sinks [lsort -unique $sinks]
+  set net [get_nets $net_name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $drivers] != 1 } {
+    puts "eco: $net_name has [llength $drivers] drivers, not buffered"
+    continue
+  }
+  set loads {}
+  set port_load 0
+  foreach name $sinks {
+    if { [is_port $name] } {
+      set port_load 1
+    } else {
+      lappend loads [get_pins $name]
+    }
+  }
+  lassign [pin_point [get_full_name $drivers]] dx dy
+  set cx 0.0
+  set cy 0.0
+  set points [lmap name $sinks { pin_point $name }]
+  foreach point $points {
+    set cx [expr { $cx + [lindex $point 0] / [llength $points] }]
+    set cy [expr { $cy + [lindex $point 1] / [llength $points] }]
+  }
+  set location [nearest_row_point [expr { ($dx + $cx) / 2 }] [expr { ($dy + $cy) / 2 }]]
+  set name eco_slew_$slew_buffers
+  if { $port_load } {
+    # An output port: the buffer goes in front of the port, taking the
+    # whole net's far end.
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $loads] == 0 } {
+      insert_buffer -buffer_cell $slew_buffer -net $net_name -location $location \
+        -buffer_name $name -net_name ${name}_net
+      puts "eco: $name on port net $net_name at $location"
+      incr slew_buffers
+      continue
+    }
+  }
+  insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location $location \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "eco: %s on %s (%s) at %.2f %.2f for %s" $name $net_name \
+    [get_full_name $drivers] {*}$location [join $sinks {, }]]
+  incr slew_buffers
+}
+puts "eco: $slew_buffers slew buffers"
+
+# ============================================================================
+# 3. Hold
+# ============================================================================
+
+# Endpoints under the margin at any corner get a buffer beside their pin,
+# one more a pass while the slack is still short, while setup keeps the
+# floor. The nets that an edit cuts are estimated from placement.
+# Path ends are read out before any other query, which would free them.
+proc hold_endpoints { margin } {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    lappend ends [get_full_name $pin] [get_property $path_end slack]
+  }
+  return $ends
 }
 
-foreach net $port_nets {
-  $net setDoNotTouch 0
+set hold_buffers 0
+set hold_skipped {}
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set ends [hold_endpoints $hold_margin]
+  if { [llength $ends] == 0 } {
+    break
+  }
+  foreach {name slack} $ends {
+    if { $name in $hold_skipped } {
+      continue
+    }
+    set pin [find_pin $name]
+    set setup [get_property $pin slack_max]
+    if { $setup < $setup_floor } {
+      puts [format "eco: hold %s %.1f ps left, setup %.1f ps" $name $slack $setup]
+      lappend hold_skipped $name
+      continue
+    }
+    if { [is_port $name] } {
+      lappend hold_skipped $name
+      puts [format "eco: hold at port %s %.1f ps left" $name $slack]
+      continue
+    }
+    set location [nearest_row_point {*}[pin_point $name]]
+    set buffer eco_hold_$hold_buffers
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: %s at %s, hold %.1f ps, setup %.1f ps" $buffer $name $slack $setup]
+    incr hold_buffers
+  }
 }
-eco_report repaired
+puts "eco: $hold_buffers hold buffers"
+eco_report edited
 
 # ============================================================================
 # Legalisation
@@ -204,32 +439,45 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The edits once placed: estimates on the changed nets, extracted wires on
+# the rest
+eco_report placed
+report_check_types -max_slew -max_capacitance -violators
+
 # ============================================================================
 # Routing
 # ============================================================================
 
-# Nets whose pins changed, moved or are new get new guides. Every signal
-# net then loses its wires and the whole design is routed again on the
-# guides. With the untouched wires kept, the first pass grew to 504,000
-# violations (run E1), and on a database with no change at all it stopped
-# at 40% with DRT-1231 on a pin of an untouched net.
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
     continue
   }
   set name [$net getName]
   if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] } {
-    incr changed
+    lappend changed $name
+  }
+}
+puts "eco: [llength $changed] nets changed: [lrange $changed 0 40]"
+
+global_route -end_incremental
+
+if { [env_var_equals TOP_ECO_DRY 1] } {
+  write_db $::env(OBJECTS_DIR)/eco_placed.odb
+  puts "eco: dry run, not routed"
+  exit
+}
+
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed nets changed, every signal net routed again"
-
-global_route -end_incremental
+puts "eco: every signal net routed again"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

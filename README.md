@@ -111,11 +111,17 @@ The flow runs by stage, each stage keeping its database under `build/flow/`:
 
     make pair-synth pair-floorplan pair-place     # partition
     make top-synth top-floorplan top-place        # top, after the partition's views
+    make top-eco                                  # top: routed, then the post-route ECO
     make signoff                                  # every level to GDS, then signoff
     make -j2 handoff                              # GDS, LEF, Liberty, netlist, SPEF, SDC
 
 Each stage is rebuilt when the checksum of its inputs changes (settings,
 RTL, constraints, hooks and the partition's views), not by file dates.
+The top's result of record is that of its post-route ECO stage
+(`flow/ttb_top/eco.tcl`, results under the flow's `eco` variant), which
+repairs slew, clock-pin slew, the balance of the partitions' clock columns
+and hold on the routed database by fixed rules and routes the design again
+on the base run's guides.
 The project's own checks are `make scan-check` and `make top-scan-check`
 (scan shift through every chain), `make flat-timing`, `make gray-bus`,
 `make targets`, `make four-state` and `make model-check`. `make top-lvs`
