@@ -883,6 +883,13 @@ each path, against the 100 ps limit. SRAM clock pins hang on the register
 tree. Each lane clock has a small tree of its own behind its pin, within 350
 ps of insertion and 80 ps of skew.
 
+The routed top then goes through a post-route ECO (``flow/ttb_top/eco.tcl``).
+Its clock steps are two. Each column's stub buffer takes the size that
+brings its two partitions' clock pins closest to the earliest column at SS,
+and never earlier, since a late column sets the skew over top and partition
+registers together. Register clock pins whose slew at SS exceeds the TT
+limit carried to SS (60 ps) get a clock buffer of their own beside them.
+
 Insertion delay is the latest late arrival of the clock edge at a register,
 counted from the clock's pin and including the pin's driving cell and the
 derates. Skew is the latest late arrival less the earliest early arrival over

@@ -110,18 +110,23 @@ top-final: top-inputs
 #   TOP_ECO_SLEW_LIMIT   the constraints' max transition (ps)
 #   TOP_ECO_SLEW_MARGIN  pins are found this many percent under it
 #   TOP_ECO_CLOCK_SLEW   register clock pins over this at the slow corner
-#                        get a stronger leaf buffer: the clock check's 60 ps
-#                        at the typical corner read 69.5 ps at the slow one
-#                        on run R11 for 61.8 ps, about 1.12 times
+#                        get a clock buffer of their own: the clock check's
+#                        60 ps at the typical corner read 69.5 ps at the slow
+#                        one on run R11 for 61.8 ps, about 1.12 times
+#   TOP_ECO_CLOCK_BUFFER that buffer
 #   TOP_ECO_HOLD_MARGIN  hold endpoints under it get buffers (ps)
+#   TOP_ECO_PARTITION_HOLD_MARGIN the same for endpoints whose worst hold
+#                        path starts at a partition pin, which read some 14 ps
+#                        less in flat timing (ps)
 #   TOP_ECO_SETUP_FLOOR  but only while their setup slack is over it (ps)
 #   TOP_ECO_STUB_BUFFERS the sizes that a column's stub buffer may take
 TOP_ECO_DIRS    = $(foreach dir,logs objects reports results,$(TOP_WORK)/$(dir)/asap7/ttb_top/eco)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ttb_top/eco
 TOP_ECO_VARS    = TOP_ECO_SLEW_LIMIT=320 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_CLOCK_SLEW=60 \
-                  TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_FLOOR=100 \
+                  TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PARTITION_HOLD_MARGIN=22 TOP_ECO_SETUP_FLOOR=100 \
                   TOP_ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
-                  TOP_ECO_STUB_BUFFERS="BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L"
+                  TOP_ECO_STUB_BUFFERS="BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L" \
+                  TOP_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L
 
 # The stage runs again when the base run's stage checksums, eco.tcl or the
 # settings above change, or when a result is missing.

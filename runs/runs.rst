@@ -52,6 +52,14 @@ E2      top        post-route ECO on R6, every     -321.6     -601.5     0 misse
                    net routed again                                                                 (FF)
 R11     top        port band, repair on routes,    +10.8      0          -8.3 (FF)    0            0 router   27,017 cells  ``t_r8_port_band.rst``
                    GDS, sign-off but DRC, IR, LVS
+E3      top        post-route ECO by rule on R11   +18.1      0          +1.7 (FF)    0            0 router   not run       ``t_e3_eco.rst``
+E4      top        E3 with column balance, all     +72.5      0          +2.4 (FF)    0            0 router   27,124 cells  ``t_e3_eco.rst``
+                   sign-off but LVS (registers)
+E5      top        hold margin 16 ps, stopped      not run    not run    not run      not run      not run    not run       ``t_e3_eco.rst``
+E6      top        ring clock buffer, lost after   not run    not run    not run      0            0 router   not run       ``t_e3_eco.rst``
+                   routing
+E7      top        E6 with partition hold margin,  +11.5      0          +2.4 (FF)    0            0 router   27,405 cells  ``t_e3_eco.rst``
+                   all sign-off but LVS: pass
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

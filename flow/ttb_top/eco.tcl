@@ -191,9 +191,12 @@ proc is_clock_net { net } {
 
 # The clock check judges register pins at the typical corner, which the
 # flow does not load; TOP_ECO_CLOCK_SLEW is its limit carried to the slow
-# corner. The leaf buffer of a pin over it is raised one size.
-set clock_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set raised {}
+# corner. The register pins over it on one leaf net get a clock buffer of
+# their own at their centre, so that the leaf's long wire ends at that
+# buffer's input and the pins see short stubs. On run R11 the ring clock's
+# leaf buffers stood 114 um from their registers at the die's west edge;
+# a larger leaf buffer (run E4) left its pins over the limit.
+set clock_groups [dict create]
 foreach pin [get_pins -quiet -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
   if { $slew <= $clock_slew } {
@@ -204,22 +207,32 @@ foreach pin [get_pins -quiet -hierarchical */CLK] {
   if { [llength $driver] != 1 } {
     continue
   }
-  set inst [get_cells -of_objects $driver]
-  set master [get_property $inst ref_name]
-  set at [lsearch -exact $clock_sizes $master]
-  puts [format "eco: clock pin %s %.1f ps at slow, driven by %s (%s)" \
-    [get_full_name $pin] $slew [get_full_name $inst] $master]
-  if { $at < 0 || $at == [llength $clock_sizes] - 1 || [get_full_name $inst] in $raised } {
-    continue
-  }
-  set db_inst [$block findInst [get_full_name $inst]]
-  set untouchable [$db_inst isDoNotTouch]
-  $db_inst setDoNotTouch 0
-  replace_cell $inst [lindex $clock_sizes [expr { $at + 1 }]]
-  $db_inst setDoNotTouch $untouchable
-  lappend raised [get_full_name $inst]
+  puts [format "eco: clock pin %s %.1f ps at slow, on %s from %s" \
+    [get_full_name $pin] $slew [get_full_name $net] [get_full_name $driver]]
+  dict lappend clock_groups [get_full_name $net] [get_full_name $pin]
 }
-puts "eco: [llength $raised] clock buffers raised: $raised"
+set clock_buffers 0
+dict for {net_name names} $clock_groups {
+  set cx 0.0
+  set cy 0.0
+  foreach name $names {
+    lassign [pin_point $name] x y
+    set cx [expr { $cx + $x / [llength $names] }]
+    set cy [expr { $cy + $y / [llength $names] }]
+  }
+  set location [nearest_row_point $cx $cy]
+  set name eco_clock_$clock_buffers
+  insert_buffer -buffer_cell $::env(TOP_ECO_CLOCK_BUFFER) \
+    -load_pins [get_pins $names] -location $location \
+    -buffer_name $name -net_name ${name}_net
+  # insert_buffer appends a number to the names given, so the new net is
+  # found from a load pin.
+  [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $names 0]]]] setSigType CLOCK
+  puts [format "eco: %s on %s at %.2f %.2f for %d register clock pins" \
+    $name $net_name {*}$location [llength $names]]
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers"
 
 # The columns' stub buffers, each of which drives the core clock pins of
 # two partitions, take the size that brings their column closest to the
@@ -367,12 +380,31 @@ puts "eco: $slew_buffers slew buffers"
 # one more a pass while the slack is still short, while setup keeps the
 # floor. The nets that an edit cuts are estimated from placement.
 # Path ends are read out before any other query, which would free them.
-proc hold_endpoints { margin } {
+#
+# A path launched inside a partition reads some 14 ps less hold in flat
+# timing than through the partition's timing view (run E4: +7.5 ps here,
+# -6.4 ps flat, at g_pair[1].u_bank.u_bank/wdata_in[26]), so endpoints
+# whose worst hold path starts at a partition pin take
+# TOP_ECO_PARTITION_HOLD_MARGIN instead.
+proc from_partition { name } {
+  set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
+  return [expr { $inst ne "NULL" && [[$inst getMaster] isBlock] }]
+}
+
+proc hold_endpoints { margin partition_margin } {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min \
+                      -slack_max [expr { max($margin, $partition_margin) }] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend found [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack]
+  }
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
-                      -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    lappend ends [get_full_name $pin] [get_property $path_end slack]
+  foreach {end start slack} $found {
+    set limit [expr { [from_partition $start] ? $partition_margin : $margin }]
+    if { $slack < $limit } {
+      lappend ends $end $slack
+    }
   }
   return $ends
 }
@@ -380,7 +412,7 @@ proc hold_endpoints { margin } {
 set hold_buffers 0
 set hold_skipped {}
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  set ends [hold_endpoints $hold_margin]
+  set ends [hold_endpoints $hold_margin $::env(TOP_ECO_PARTITION_HOLD_MARGIN)]
   if { [llength $ends] == 0 } {
     break
   }

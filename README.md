@@ -11,10 +11,11 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
 The design is **not signed off**. The partition `ttb_pair` is signed off
 (`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P14). The top level
-is routed with no router violation and streamed to GDS (run R11). Its
-sign-off passes everything run so far except slew on 29 pins, hold at FF on
-8 endpoints (by up to 8.3 ps) and the checks named in `signoff/pending`;
-DRC, power and the tool's LVS were not run on R11. The open items are
+is routed with no router violation, repaired by its post-route ECO stage
+and streamed to GDS (run E7). Every check of its sign-off that could run
+passes on E7; its LVS could not run on this machine (the process outgrows
+the 47 GB of memory, a `tool:` row in `signoff/pending`), so the top has no
+`SIGNOFF PASS`. `make top-lvs` stands in and passes. The open items are
 listed in `signoff/pending` and below.
 
 ![Top after routing](runs/ttb_top_routed.png)
@@ -35,50 +36,50 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run P14 |
 | Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | `signoff run signoff/ttb_pair.toml`, run P14 |
 | Partition hold, FF | 0 or more | +5.9 ps | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 230.6 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on runs P14 and R11 |
+| Lane clock insertion and skew | 350 ps, 80 ps | 230.6 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on runs P14 and E7 |
 | Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF) | `make gray-bus` on run P14 |
 | Partition static IR drop | 1.0% | 0.40% | run P14 |
 | Partition DRC, LVS, routing | clean | clean, 0 router violations | run P14 |
 | Partition utilization | 58% within 2 points | 59.5% routed | `make targets` on run P14 |
-| SLVT share | 28% of cells or less | 0% (partition), 6.5% (top) | `make targets` on runs P14 and R11 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P14 and R11 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run R11 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P13, `make top-scan-check` on runs P14 and R11 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 458.0 ps, **103.7 ps** (SS) | `make flat-timing` on runs P14 and R11 |
-| Boundary paths, flat | 0 or more | +25.9 ps setup (func, SS); **-7.1 ps** hold at FF, partition to SRAM data pin | same run |
-| Top router violations | 0 | 0, global route without overflow | run R11 |
-| Top DRC | no class beyond a stock block's | **not run on R11**; R6: M6.W.3, M7.W.3, 23 markers on the clock trunk | `signoff run signoff/ttb_top.toml --only drc`, run R6 |
-| Top LVS | clean | **not run** by `signoff`, whose process exceeds the machine's 47 GB (`tool:` row); the top alone with black-box partitions and SRAMs: pass, 27,017 cells and 29,951 nets | `--only lvs` on R6; `make top-lvs` on R11 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written on runs P13 and R6; **not yet written** for P14 and R11 | `make -j2 handoff` |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.22% VSS | `signoff run signoff/ttb_top.toml --only ir`, run R11 |
-| Top clock-pin slew, TT | 60 ps | **61.8 ps**, 2 of 5,633 pins over (ring clock) | `signoff run signoff/ttb_top.toml --only ...` (every check but the function group, power, IR, DRC and LVS), run R11 |
-| Top setup, SS | 0 or more | +10.8 ps func, +294.2 ps shift | same run |
-| Top hold, FF | 0 or more | **-8.3 ps**, 8 endpoints | same run |
-| Top slew, capacitance, port buffers | 320 ps; Liberty; every port | **29 pins over** at SS, worst 714.7 ps; none over; every port buffered | same run |
+| SLVT share | 28% of cells or less | 0% (partition), 6.4% (top) | `make targets` on runs P14 and E7 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P14 and E7 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run E7 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P14, `make top-scan-check` on runs P14 and E7 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 449.3 ps, 95.5 ps (SS) | `make flat-timing` on runs P14 and E7 |
+| Boundary paths, flat | 0 or more | +26.6 ps setup (SS), +5.3 ps hold (FF, partition to SRAM data pin), func and shift | same run |
+| Top router violations | 0 | 0, global route without overflow; 0 after the ECO's routing | runs R11 and E7 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | `signoff run signoff/ttb_top.toml --only ...` (every check but LVS, bench, coverage and mutants), run E7 |
+| Top LVS | clean | **not run** by `signoff`, whose process exceeds the machine's 47 GB (`tool:` row); the top alone with black-box partitions and SRAMs: pass, 27,405 cells and 30,339 nets | `--only lvs` on R6; `make top-lvs` on E7 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files | `make -j2 handoff` on runs P14 and E7 |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.23% VSS | same run as DRC |
+| Top clock-pin slew, TT | 60 ps | pass, every register pin | same run |
+| Top setup, SS | 0 or more | +11.5 ps func (scan_out port), +70.9 ps func register paths, +294.2 ps shift | same run |
+| Top hold, FF | 0 or more | +2.4 ps | same run |
+| Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
 | Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
-| Top bench, coverage, mutants on the changed RTL | pass | pass | `signoff run signoff/ttb_top.toml --only lock,design,bench,coverage,mutants` |
+| Top bench, coverage, mutants | pass | pass; mutants 29 of 30 and 19 of 20 | `signoff run signoff/ttb_top.toml --only ...` with every check but LVS, run E4 (same RTL) |
 
 ## Open items
 
-- Top slew and hold after routing. The top repairs design and timing on
-  global-route parasitics in two rounds, each followed by a new global
-  route, and the last round's new routes are not repaired: 29 pins miss the
-  slew limit (worst 714.7 ps at an SRAM data pin) and 8 endpoints miss hold
-  at FF by up to 8.3 ps (run R11). The post-route ECO (`make top-eco`) now
-  routes clean, but it routes the whole design again, which made setup and
-  slew worse on R6 (run E2); it needs the base run's guides kept for the
-  nets that it does not touch.
-- The ring clock's tree leaves 2 register clock pins at 61.8 ps of slew at
-  TT against 60 (run R11).
+- LVS of the top could not run in `signoff`: its process reached 43 to 49
+  GB of the machine's 47 GB on run R6 and was killed, and it was not tried
+  again on E7 while the ECO runs held the memory (`tool:` row in
+  `signoff/pending`). `make top-lvs` stands in, with the partitions and
+  SRAMs as black boxes, and passes on E7. Without it the top has no
+  `SIGNOFF PASS`.
+- The top's last sign-off run (E7) left out the bench, coverage and
+  mutants, which do not read the layout; they passed on the same RTL in the
+  run on E4. Its `goals` check, which reads the bench's figures, therefore
+  errors in that run (it passed on E4), and no top run was recorded with
+  `--record`.
+- Hold margins are thin: +2.4 ps at FF in the top's own timing (E7) and
+  +5.3 ps in flat timing from a partition to an SRAM data pin (E7). Paths
+  launched in a partition read about 14 ps less hold flat than through the
+  partition's timing view, which the ECO covers with a larger margin rather
+  than by reading flat timing.
 - The global router gives up the trunk's double-spacing rule at the centre
   buffer (GRT-0273) after some 60 extra passes, in each of the three global
   routes of the stage; the cause in the new floorplan was not found.
-- core_clk skew over top and partition registers is 103.7 ps against 100
-  in flat timing at SS (insertion 458.0 ps against 590, runs P14 and R11).
-- DRC and power of the top were not run on R11 (IR drop passes). LVS of the top could not
-  run in `signoff` (its process reached 43 to 49 GB of the machine's 47 GB
-  on R6); `make top-lvs` stands in, with the partitions and SRAMs as black
-  boxes, and passes on R11.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
