@@ -111,8 +111,9 @@ top-scan-check: top-scan-chains
 # Top LVS with black-box partitions and SRAMs
 # ============================================================================
 
-# Stands in for the sign-off LVS of the top, whose process outgrows the
-# machine's memory. Partitions and SRAMs are compared by their LEF pins.
+# A second, independent LVS of the top alone. It stood in for the sign-off
+# LVS while that check's process outgrew the machine's memory (run R6).
+# Partitions and SRAMs are compared by their LEF pins.
 .PHONY: top-lvs
 
 top-lvs:

@@ -59,7 +59,7 @@ E5      top        hold margin 16 ps, stopped      not run    not run    not run
 E6      top        ring clock buffer, lost after   not run    not run    not run      0            0 router   not run       ``t_e3_eco.rst``
                    routing
 E7      top        E6 with partition hold margin,  +11.5      0          +2.4 (FF)    0            0 router   27,405 cells  ``t_e3_eco.rst``
-                   all sign-off but LVS: pass
+                   SIGNOFF PASS, every check
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

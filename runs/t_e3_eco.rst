@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. t_e3_eco.rst
-.. Top runs E3 to E7: post-route ECO by rule on run R11
+.. Top runs E3 to E7: post-route ECO by rule on run R11, top sign-off
 .. ===========================================================================
 
 ==================================================
@@ -90,7 +90,10 @@ E4 added the column balance. E5 tried a hold margin of 16 ps on every
 endpoint and was stopped after its hold step, which had placed 1,647
 buffers. E6 put a clock buffer beside the ring registers in place of the
 larger leaf buffer, and E7 added the partition margin of 22 ps after flat
-timing on E4 (section 5).
+timing on E4 (section 5). E3 and E6 ran through ``make top-eco``; E4, E5
+and E7 ran the same script with the same settings in scratch work folders,
+side by side with them, and E7's results were then installed in the flow's
+``eco`` variant together with the stage's checksum.
 
 =================================  ==============  ==============  ==============  ==============
 Figure                             E3              E4              E6              E7
@@ -201,3 +204,54 @@ The four flat-timing sessions ran side by side with the sign-off run,
 outside ``make flat-timing`` but with its commands. LVS is the one check
 that has not run on the top: the ``tool:`` row in ``signoff/pending``
 stands.
+
+7 LVS and the whole sign-off of E7
+==================================
+
+``signoff run --only lvs`` on E7, alone on the machine, passed in 249 s
+(7 of 7 items) with under 7 GB of memory, where on run R6 the same check
+had been killed at 47 to 49 GB. The ``tool:`` row was removed from
+``signoff/pending``, which is now empty, and the whole sign-off ran:
+
+    signoff run signoff/ttb_top.toml -j 14 --record
+
+It passed every check (excerpt, lines cut at 110 characters; the whole
+output is in ``runs/excerpts/ttb_top_signoff.txt``)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  crossings    8 of 8 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    PASS  parasitics   3 of 3 items passed, 200 s
+    PASS  electrical   13 of 13 items passed, 202 s
+    PASS  slack        36 of 36 items passed, 203 s
+    PASS  bench        27 of 27 items passed, 206 s
+    PASS  corners      11 of 11 items passed, 210 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  macros       15 of 15 items passed, 298 s
+    PASS  gatesim      14 of 14 items passed, 314 s
+    PASS  power        20 of 20 items passed, 356 s
+    PASS  rtl          7 of 7 items passed, 357 s
+    PASS  lvs          7 of 7 items passed, 405 s
+    PASS  routing      6 of 6 items passed, 577 s
+    PASS  ir           2 of 2 items passed, 678 s
+    PASS  exceptions   3 of 3 items passed, 740 s
+    PASS  clocks       16 of 16 items passed, 741 s
+    PASS  constrained  19 of 19 items passed, 741 s
+    PASS  sdc          39 of 39 items passed, 743 s
+    PASS  mutants      2 of 2 items passed, 946 s
+    PASS  drc          3 of 3 items passed, 1092 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ttb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures were written to ``runs/signoff.csv``.

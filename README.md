@@ -9,14 +9,14 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
 ![Partition after routing](runs/ttb_pair_routed.png)
 
-The design is **not signed off**. The partition `ttb_pair` is signed off
-(`signoff run signoff/ttb_pair.toml`: SIGNOFF PASS, run P14). The top level
-is routed with no router violation, repaired by its post-route ECO stage
-and streamed to GDS (run E7). Every check of its sign-off that could run
-passes on E7; its LVS could not run on this machine (the process outgrows
-the 47 GB of memory, a `tool:` row in `signoff/pending`), so the top has no
-`SIGNOFF PASS`. `make top-lvs` stands in and passes. The open items are
-listed in `signoff/pending` and below.
+Both levels are signed off. The partition `ttb_pair` passes
+`signoff run signoff/ttb_pair.toml` (SIGNOFF PASS, run P14), and the top
+level `ttb_top` passes `signoff run signoff/ttb_top.toml` (SIGNOFF PASS,
+every check, run E7, recorded with `--record`). The top is routed with no
+router violation, repaired by its post-route ECO stage and streamed to GDS.
+The project's own checks (flat timing across the hierarchy, scan shift,
+Gray buses, targets) pass on P14 and E7. The remaining open items are
+listed below.
 
 ![Top after routing](runs/ttb_top_routed.png)
 
@@ -48,8 +48,9 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | core_clk insertion and skew, whole chip | 590 ps, 100 ps | 449.3 ps, 95.5 ps (SS) | `make flat-timing` on runs P14 and E7 |
 | Boundary paths, flat | 0 or more | +26.6 ps setup (SS), +5.3 ps hold (FF, partition to SRAM data pin), func and shift | same run |
 | Top router violations | 0 | 0, global route without overflow; 0 after the ECO's routing | runs R11 and E7 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | `signoff run signoff/ttb_top.toml --only ...` (every check but LVS, bench, coverage and mutants), run E7 |
-| Top LVS | clean | **not run** by `signoff`, whose process exceeds the machine's 47 GB (`tool:` row); the top alone with black-box partitions and SRAMs: pass, 27,405 cells and 30,339 nets | `--only lvs` on R6; `make top-lvs` on E7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | `signoff run signoff/ttb_top.toml --record`, run E7 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | same run |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 27,405 cells and 30,339 nets | `signoff run signoff/ttb_top.toml`, run E7; `make top-lvs` on E7 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files | `make -j2 handoff` on runs P14 and E7 |
 | Top static IR drop | 1.5% | 1.21% VDD, 1.23% VSS | same run as DRC |
 | Top clock-pin slew, TT | 60 ps | pass, every register pin | same run |
@@ -57,21 +58,17 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top hold, FF | 0 or more | +2.4 ps | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
 | Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
-| Top bench, coverage, mutants | pass | pass; mutants 29 of 30 and 19 of 20 | `signoff run signoff/ttb_top.toml --only ...` with every check but LVS, run E4 (same RTL) |
+| Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 19 of 20 | same run |
 
 ## Open items
 
-- LVS of the top could not run in `signoff`: its process reached 43 to 49
-  GB of the machine's 47 GB on run R6 and was killed, and it was not tried
-  again on E7 while the ECO runs held the memory (`tool:` row in
-  `signoff/pending`). `make top-lvs` stands in, with the partitions and
-  SRAMs as black boxes, and passes on E7. Without it the top has no
-  `SIGNOFF PASS`.
-- The top's last sign-off run (E7) left out the bench, coverage and
-  mutants, which do not read the layout; they passed on the same RTL in the
-  run on E4. Its `goals` check, which reads the bench's figures, therefore
-  errors in that run (it passed on E4), and no top run was recorded with
-  `--record`.
+- The top of record, run E7, was built by `eco.tcl` with the settings of
+  `make top-eco`, from the base run R11, but in a scratch work folder beside
+  a run that `make` had started, and its results were then installed in the
+  flow's `eco` variant with the stage's checksum. `make` has not rebuilt it
+  from scratch; a rebuild at the same thread count is expected to repeat it,
+  which was not tried. The flat-timing sessions on E7 ran with the commands
+  of `make flat-timing`, four side by side.
 - Hold margins are thin: +2.4 ps at FF in the top's own timing (E7) and
   +5.3 ps in flat timing from a partition to an SRAM data pin (E7). Paths
   launched in a partition read about 14 ps less hold flat than through the
@@ -126,9 +123,11 @@ on the base run's guides.
 The project's own checks are `make scan-check` and `make top-scan-check`
 (scan shift through every chain), `make flat-timing`, `make gray-bus`,
 `make targets`, `make four-state` and `make model-check`. `make top-lvs`
-stands in for the sign-off LVS of the top, which outgrows the machine's
-memory: it compares the top's GDS with its netlist, with the partitions and
-SRAMs as black boxes matched by their LEF pins.
+compares the top's GDS with its netlist, with the partitions and SRAMs as
+black boxes matched by their LEF pins. It stood in for the sign-off LVS of
+the top while that check's process outgrew the machine's memory (run R6);
+`signoff` 1.6d traces the top in under 7 GB (run E7), and `make top-lvs`
+stays as a second, independent check.
 
 `build/` is a scratch folder and is never committed.
 
