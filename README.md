@@ -29,7 +29,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Throughput | 25 cycles per crossing | 25 | bench `+test=workload` |
 | Release to last bank write | 30 cycles or fewer | 29 | bench `+test=workload` (trailer field) |
 | Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` |
-| Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.18% branches | `signoff run signoff/ttb_top.toml --only lock,design,bench,coverage,mutants` |
+| Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.19% branches | `signoff run signoff/ttb_top.toml --record`, run E7 |
 | Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
 | Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, run P14 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/ttb_pair.toml`, run P14 (and with `--record`) |
