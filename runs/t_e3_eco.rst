@@ -255,3 +255,12 @@ output is in ``runs/excerpts/ttb_top_signoff.txt``)::
     SIGNOFF PASS ttb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Its figures were written to ``runs/signoff.csv``.
+
+8 Rebuild of the stage
+======================
+
+With the stage's checksum removed, ``make top-eco NUM_CORES=6`` built E7
+again from R11 in the flow's own work folder. The router's passes gave the
+same counts (9,953, 1,462, 986, 65, 13, 2, 2, 0), and ``6_final.v`` and
+``6_final.def`` are identical to E7's; ``6_final.spef`` differs only in its
+``*DATE`` line and ``6_final.gds`` in 1,416 bytes of time stamps.

@@ -62,13 +62,14 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 ## Open items
 
-- The top of record, run E7, was built by `eco.tcl` with the settings of
-  `make top-eco`, from the base run R11, but in a scratch work folder beside
-  a run that `make` had started, and its results were then installed in the
-  flow's `eco` variant with the stage's checksum. `make` has not rebuilt it
-  from scratch; a rebuild at the same thread count is expected to repeat it,
-  which was not tried. The flat-timing sessions on E7 ran with the commands
-  of `make flat-timing`, four side by side.
+- The top of record, run E7, was first built by `eco.tcl` with the
+  settings of `make top-eco` in a scratch work folder and installed in the
+  flow's `eco` variant. `make top-eco` then built the stage again from R11
+  (6 threads): the same router passes, and the same netlist and DEF; the
+  SPEF and GDS differ only in their time stamps. Sign-off ran on the first
+  build. The base run R11 itself was not rebuilt this session. The
+  flat-timing sessions on E7 ran with the commands of `make flat-timing`,
+  four side by side.
 - Hold margins are thin: +2.4 ps at FF in the top's own timing (E7) and
   +5.3 ps in flat timing from a partition to an SRAM data pin (E7). Paths
   launched in a partition read about 14 ps less hold flat than through the
