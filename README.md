@@ -111,7 +111,7 @@ The flow runs by stage, each stage keeping its database under `build/flow/`:
     make pair-synth pair-floorplan pair-place     # partition
     make top-synth top-floorplan top-place        # top, after the partition's views
     make top-eco                                  # top: routed, then the post-route ECO
-    make signoff                                  # every level to GDS, then signoff
+    make -j2 signoff                              # every level to GDS, signoff and own checks
     make -j2 handoff                              # GDS, LEF, Liberty, netlist, SPEF, SDC
 
 Each stage is rebuilt when the checksum of its inputs changes (settings,
