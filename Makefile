@@ -23,7 +23,10 @@ PAIR_PLACED    := $(PAIR_RESULTS)/3_place.odb
 PAIR_FINAL     := $(PAIR_RESULTS)/6_final.odb
 PAIR_VIEWS     := $(PAIR_WORK)/abstract
 
-ORFS_PAIR       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's own Makefile is not safe for parallel jobs (a stage can start
+# before the files of the one before it exist), so it always runs with -j1,
+# also under make -j2 signoff or handoff.
+ORFS_PAIR       = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(PAIR_CONFIG) \
                   WORK_HOME=$(PAIR_WORK) \
                   NUM_CORES=$(NUM_CORES) \

@@ -58,7 +58,7 @@ ci-pair-abstract: ci-pair
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' do-generate_abstract
 
 ci-top-synth: ci-pair-abstract
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(CURDIR)/flow/ttb_top/config.mk \
 	    WORK_HOME=$(CI_TOP_WORK) \
 	    TOP_PAIR_DIR=$(CI_ABS_RESULT) \

@@ -46,7 +46,7 @@ handoff_stem    = $(HANDOFF_DIR)/$(handoff_level)/$(handoff_level)
 # ORFS's run target on the level's settings and results, with logs under
 # HANDOFF_DIR/work. Each session's file is removed first, so that a stale
 # one never passes the check after it.
-HANDOFF_RUN     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+HANDOFF_RUN     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(HANDOFF_CONFIG_$(handoff_level)) \
                   WORK_HOME=$(HANDOFF_DIR)/work/$(handoff_level) \
                   RESULTS_DIR=$(HANDOFF_RESULTS_$(handoff_level)) \

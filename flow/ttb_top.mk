@@ -11,7 +11,7 @@ TOP_RESULTS    := $(TOP_WORK)/results/asap7/ttb_top/base
 # The results of record: the base run after the post-route ECO
 TOP_SIGNED     := $(TOP_WORK)/results/asap7/ttb_top/eco
 
-ORFS_TOP        = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_TOP        = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(TOP_CONFIG) \
                   WORK_HOME=$(TOP_WORK) \
                   NUM_CORES=$(NUM_CORES) \
