@@ -152,3 +152,15 @@ from   = ["had_buffer.g_entry[*].stored"]
 to     = ["had_buffer.head_crc_error", "had_buffer.head_header", "had_buffer.head_word"]
 reason = "hadronic buffer entries, written before the write pointer moves and read into the head register only once the synchronized write pointer shows them"
 
+
+# ============================================================================
+# Faults: each of the project's own checks, seen to fail on a bad input
+# ============================================================================
+
+# Patches and damaging builds are under tests/faults (README.md there).
+
+[[fault]]
+name    = "model_offset"
+patch   = "tests/faults/model_offset.patch"
+command = "make model-check"
+says    = "MODEL FAIL"

@@ -112,3 +112,15 @@ scheme = "other"
 from   = ["lane_em*_rst_n", "lane_had*_rst_n"]
 to     = ["u_pair*.lane_em_rst_n", "u_pair*.lane_had_rst_n"]
 reason = "asynchronous lane resets, wired straight to the partitions' pins; the three-stage reset synchronizer behind each pin is checked by the partition's own run"
+
+# ============================================================================
+# Faults: each of the project's own checks, seen to fail on a bad input
+# ============================================================================
+
+# Patches and damaging builds are under tests/faults (README.md there).
+
+[[fault]]
+name    = "framer_reset"
+patch   = "tests/faults/framer_reset.patch"
+command = "make four-state"
+says    = "FOUR STATE FAIL"

@@ -29,6 +29,7 @@ module four_state_tb;
     int  core_cycle    = 0;
     int  releases_seen = 0;
     int  frames_seen   = 0;
+    longint unsigned signature = 64'd0;
 
     ttb_top dut (
         .core_clk        (core_clk),
@@ -205,6 +206,7 @@ module four_state_tb;
         $display("%0d releases and %0d frame starts seen", releases_seen, frames_seen);
         if (releases_seen == 0 || frames_seen == 0)
             unknown_count++;
+        $display("CONTROL SIGNATURE %016h", signature);
         if (unknown_count == 0)
             $display("FOUR STATE PASS");
         else
@@ -216,7 +218,12 @@ module four_state_tb;
     // Checks
     // ========================================================================
 
+    // Every checked value is also folded into a signature. Verilator runs
+    // of the same bench from different random power-up values must give
+    // the same signature (run.sh), which finds a missing reset whose
+    // unknown an if or a case hides in this four-state run.
     task automatic check_known(input logic value, input string name);
+        signature = signature * 64'd1099511628211 + 64'(value === 1'b1) + 64'd1;
         if ($isunknown(value)) begin
             if (unknown_count < 20)
                 $display("UNKNOWN %s at %0t", name, $time);

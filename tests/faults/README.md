@@ -1,0 +1,23 @@
+# Faults for the project's own checks
+
+Each of the project's own checks is seen to fail once on a bad input. The
+faults are listed as `[[fault]]` entries in `signoff/ttb_pair.toml` and
+`signoff/ttb_top.toml`, and `signoff run` plants each in a copy of the
+project and its build (check `faults`): the check's command must pass on a
+clean copy and fail, printing the given words, on the damaged one.
+
+| Fault | Damage | Check that must fail | Configuration |
+|---|---|---|---|
+| `model_offset` | `model_offset.patch`: the reference model drops the lookup offset | `make model-check` | `ttb_pair.toml` |
+| `framer_reset` | `framer_reset.patch`: the output framer's frame flag is left out of reset | `make four-state` | `ttb_top.toml` |
+
+## Findings
+
+- `framer_reset`: the first four-state check, an Icarus run alone, passed
+  with this fault. The framer's frame flag stayed unknown, but the
+  framer's `if (active)` took the unknown as false and its position decode
+  gated it, so no control output was ever unknown, where hardware would
+  start a frame from a power-up value of 1. The check now also runs the
+  same bench in Verilator from four random power-up states and compares a
+  signature of the control values (`tests/four_state/run.sh`); with the
+  fault the four signatures differ and the check fails.
