@@ -99,7 +99,7 @@ pair-clean:
 # Checks
 # ============================================================================
 
-.PHONY: check-floorplan early-pair scan-check
+.PHONY: check-floorplan early-pair scan-check scan-shift
 
 check-floorplan: pair-place
 	CHECK_ODB=$(PAIR_PLACED) CHECK_CONFIG=$(PAIR_CONFIG) \
@@ -117,6 +117,10 @@ SCAN_NETLIST   ?= $(PAIR_RESULTS)/6_final.v
 SCAN_DIR       := $(PAIR_WORK)/scan
 
 scan-check: pair-final
+	$(MAKE) --no-print-directory scan-shift
+
+# The same on the partition as built, without asking the flow first
+scan-shift:
 	mkdir -p $(SCAN_DIR)
 	SCAN_ODB=$(SCAN_ODB) SCAN_REPORT=$(SCAN_DIR)/chains.txt SCAN_CHAINS='$(PAIR_SCAN_CHAINS)' \
 	    $(OPENROAD) -exit -no_splash -no_init scripts/scan_chains.tcl

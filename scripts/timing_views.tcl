@@ -56,8 +56,14 @@ proc level_views {level corner} {
     set variant  [expr {$level eq "ttb_top" ? "eco" : "base"}]
     set results  $::project_root/build/flow/$level/results/asap7/$level/$variant
     set estimate $::project_root/build/checks/views/$level
+    # TTB_VIEWS = flow skips sign-off's views, so that a fault planted in the
+    # flow's files is read whatever sign-off has left in build/signoff.
+    set skip_signoff [expr {[info exists ::env(TTB_VIEWS)] && $::env(TTB_VIEWS) eq "flow"}]
+    if {[info exists ::env(TTB_VIEWS)] && $::env(TTB_VIEWS) ni {flow auto}} {
+        error "TTB_VIEWS is '$::env(TTB_VIEWS)', not flow or auto"
+    }
 
-    if {[file exists $signoff/layout/final.v]} {
+    if {!$skip_signoff && [file exists $signoff/layout/final.v]} {
         lassign [dict get $::corner_tags $corner] tag pattern
         set spefs [glob -nocomplain -directory $signoff/parasitics *.spef]
         set spefs [lsearch -all -inline -regexp $spefs "${pattern}\[^/\]*\$"]

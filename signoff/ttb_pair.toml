@@ -164,3 +164,26 @@ name    = "model_offset"
 patch   = "tests/faults/model_offset.patch"
 command = "make model-check"
 says    = "MODEL FAIL"
+
+[[fault]]
+name    = "scan_si_to_d"
+build   = "python3 tests/faults/scan_si_to_d.py build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v 100"
+command = "make scan-shift"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v"]
+
+[[fault]]
+name    = "gray_slow_bit"
+build   = "python3 tests/faults/spef_slow_net.py build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v 'em_buffer.write_pointer_sync.first_stage[2]$_DFF_P_' D 300"
+command = "GRAY_CORNER=slow TTB_VIEWS=flow sta -threads 3 -no_init -no_splash -exit scripts/gray_bus.tcl"
+says    = "buses missed at SS"
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v"]
+
+[[fault]]
+name    = "slvt_swap"
+build   = "FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FAULT_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb openroad -threads 2 -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "TARGETS_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb openroad -threads 2 -no_init -no_splash -exit scripts/targets.tcl"
+says    = "misses in ttb_pair"
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb"]
