@@ -187,3 +187,10 @@ build   = "FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FAULT_ODB=build/flow/ttb_pair/
 command = "TARGETS_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb openroad -threads 2 -no_init -no_splash -exit scripts/targets.tcl"
 says    = "misses in ttb_pair"
 needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb"]
+
+[[fault]]
+name    = "cell_to_corner"
+build   = "FAULT_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/3_place.odb openroad -threads 2 -no_init -no_splash -exit tests/faults/cell_to_corner.tcl"
+command = "CHECK_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/3_place.odb CHECK_CONFIG=flow/ttb_pair/config.mk openroad -threads 2 -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says    = "cells lie in the keep-out band"
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/3_place.odb"]

@@ -124,3 +124,31 @@ name    = "framer_reset"
 patch   = "tests/faults/framer_reset.patch"
 command = "make four-state"
 says    = "FOUR STATE FAIL"
+
+[[fault]]
+name    = "flat_slow_leaf"
+build   = "python3 tests/faults/spef_slow_net.py build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v 'deskew.crossing[0]$_DFFE_PP_' CLK 300"
+command = "mkdir -p build/checks && FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=build/checks/flat_fault.rpt TTB_VIEWS=flow sta -threads 3 -no_init -no_splash -exit scripts/flat_timing.tcl"
+says    = "misses in func at SS"
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v",
+           "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.spef",
+           "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v"]
+
+[[fault]]
+name    = "top_scan_si_to_d"
+build   = "python3 tests/faults/scan_si_to_d.py build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v 200"
+command = "make top-scan-check"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.odb",
+           "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v"]
+
+[[fault]]
+name    = "top_lvs_si_to_d"
+build   = "python3 tests/faults/scan_si_to_d.py build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v 300"
+command = "make top-lvs"
+says    = "TOP LVS FAIL"
+needs   = ["build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.gds",
+           "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v"]
