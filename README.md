@@ -75,9 +75,16 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   launched in a partition read about 14 ps less hold flat than through the
   partition's timing view, which the ECO covers with a larger margin rather
   than by reading flat timing.
-- The global router gives up the trunk's double-spacing rule at the centre
-  buffer (GRT-0273) after some 60 extra passes, in each of the three global
-  routes of the stage; the cause in the new floorplan was not found.
+- The global router gives up the trunk's double-spacing rule (GRT-0273)
+  after some 60 extra passes, in each of the three global routes of run
+  R11. Its congestion reports (read on R11) show why: from the 20th extra
+  pass on, one GCell alone overflows, (196.65, 98.61) to (197.22, 99.18) um,
+  with a usage of 202 against a capacity of 19. It holds the input pin of
+  the trunk's centre buffer `clock_trunk_centre` (BUFx16f), where both
+  rule nets, `clock_trunk` and `clock_spine`, come down to M1 among the
+  deskew vote registers placed around it. A keep-out around the trunk
+  buffers before legalisation, or a default-rule stub into their pins as
+  the column taps have, would be the remedy; neither has been run.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
@@ -129,6 +136,17 @@ black boxes matched by their LEF pins. It stood in for the sign-off LVS of
 the top while that check's process outgrew the machine's memory (run R6);
 `signoff` 1.6d traces the top in under 7 GB (run E7), and `make top-lvs`
 stays as a second, independent check.
+
+Each own check is seen to fail once on a bad input: the `[[fault]]`
+entries of both sign-off configurations plant a patch or a damaged build
+file in a copy of the project, and `signoff run` (check `faults`) requires
+the check to pass on the clean copy and fail on the damaged one. The
+faults and what they damage are listed in `tests/faults/README.md`. The
+first of them found a weakness: the Icarus four-state run alone passed
+with the output framer's frame flag left out of reset, since an `if` on an
+unknown value takes the else branch there. `make four-state` now also runs
+the bench in Verilator from four random power-up states and requires the
+same control values from each.
 
 `build/` is a scratch folder and is never committed.
 

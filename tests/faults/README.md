@@ -12,7 +12,21 @@ clean copy and fail, printing the given words, on the damaged one.
 | `scan_si_to_d` | `scan_si_to_d.py`: one scan flop of the routed partition netlist takes its scan input from its data input | `make scan-shift` (the scan check without the flow) | `ttb_pair.toml` |
 | `gray_slow_bit` | `spef_slow_net.py`: the net into one first stage of a Gray pointer synchronizer gets 300 times its resistance and capacitance in the partition's SPEF | `scripts/gray_bus.tcl` at SS on the flow's views (`TTB_VIEWS=flow`) | `ttb_pair.toml` |
 | `slvt_swap` | `slvt_swap.tcl`: a third of the routed partition's cells swapped to SLVT | `scripts/targets.tcl` on the partition | `ttb_pair.toml` |
+| `cell_to_corner` | `cell_to_corner.tcl`: one flop of the placed partition moved into the die's corner | `scripts/check_floorplan.tcl` | `ttb_pair.toml` |
+| `flat_slow_leaf` | `spef_slow_net.py`: one core clock leaf net of the partition's SPEF gets 300 times its resistance and capacitance | `scripts/flat_timing.tcl`, func at SS, on the flow's views | `ttb_top.toml` |
+| `top_scan_si_to_d` | `scan_si_to_d.py` on the top's routed netlist | `make top-scan-check` | `ttb_top.toml` |
+| `top_lvs_si_to_d` | `scan_si_to_d.py` on the top's routed netlist, another flop | `make top-lvs` | `ttb_top.toml` |
 | `framer_reset` | `framer_reset.patch`: the output framer's frame flag is left out of reset | `make four-state` | `ttb_top.toml` |
+
+The damaging builds change only the copy's files. The timing checks read
+the flow's views under `TTB_VIEWS=flow`, since the copy may or may not hold
+the sign-off run's own extraction.
+
+## Runs
+
+`signoff run signoff/ttb_pair.toml --only faults` passed 5 of 5 in 64 s,
+and `signoff run signoff/ttb_top.toml --only faults -j 6` 4 of 4 in
+1,012 s, both on runs P14 and E7 (`runs/excerpts/faults.txt`).
 
 ## Findings
 
