@@ -21,7 +21,7 @@ TOP_PAIR_DIR   ?= $(BUILD)/ttb_pair/abstract
 TOP_PAIR_GDS   ?= $(BUILD)/ttb_pair/results/asap7/ttb_pair/base/6_final.gds
 
 .PHONY: top-inputs top-synth top-floorplan top-global-place top-place top-cts \
-        top-route top-final top-eco top-clean
+        top-global-route top-route top-final top-eco top-clean
 
 # ============================================================================
 # Stage inputs
@@ -88,6 +88,10 @@ top-place: top-inputs
 # Own trunk and column taps, register trees, SRAM clocks and repair
 top-cts: top-inputs
 	$(ORFS_TOP) cts
+
+# Global routing alone, where a change is judged before detailed routing
+top-global-route: top-inputs
+	$(ORFS_TOP) $(TOP_RESULTS)/5_1_grt.odb
 
 # Global and detailed routing with filler cells
 top-route: top-inputs
