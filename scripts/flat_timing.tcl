@@ -4,7 +4,8 @@
 # ============================================================================
 
 # FLAT_MODE is func or shift and FLAT_CORNER slow or fast, one corner per
-# session. FLAT_REPORT names the file for the full boundary paths.
+# session. FLAT_REPORT names the file for the full worst paths: across the
+# partition boundary, and over the whole chip within a clock domain.
 source [file join [file dirname [info script]] timing_views.tcl]
 
 set mode   $::env(FLAT_MODE)
@@ -135,6 +136,47 @@ foreach {direction pins} [list "top to partition" $into "partition to top" $outo
 }
 
 # ============================================================================
+# Every path within a clock domain
+# ============================================================================
+
+# Paths inside the partitions and the top, flat, so that each partition's
+# registers see their clock through the top's tree and not through the
+# partition's timing view. Lane and core clocks meet only at the
+# partitions' synchronizers and buffer entries, which the partition's own
+# constraints bound and the Gray-bus check reads; the top's constraints
+# don't carry those bounds, so here the lane clocks are asynchronous to the
+# rest. Core and ring clocks keep the top's own crossing constraints.
+set groups [list -group [get_clocks {core_clk ring_clk}]]
+foreach p $pairs {
+    foreach lane {em had} {
+        lappend groups -group [get_clocks lane_${lane}${p}_clk]
+    }
+}
+set_clock_groups -asynchronous -name flat_lane_domains {*}$groups
+
+set domain_paths {}
+foreach {check side} {setup max hold min} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+                           [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    if {$worst eq ""} {
+        error "no $check path within a clock domain"
+    }
+    lassign $worst slack from to
+    set status [expr {$slack >= 0 ? "met" : "MISSED"}]
+    if {$status eq "MISSED"} {
+        incr misses
+    }
+    lappend domain_paths [format "%-17s %-5s %9.1f  %-6s %s -> %s" "whole chip" $check $slack $status $from $to]
+    report_checks -path_delay $side -format full_clock_expanded -digits 1 >> $report
+}
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -155,6 +197,7 @@ if {!$tree} {
 puts ""
 puts [format "%-17s %-5s %9s  %-6s %s" boundary check "slack ps" status "worst path (full paths in [file tail $report])"]
 puts [join $paths \n]
+puts [join $domain_paths \n]
 
 if {$misses} {
     puts "flat_timing: $misses misses in $mode at $label"
