@@ -47,6 +47,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P14, `make top-scan-check` on runs P14 and E7 |
 | core_clk insertion and skew, whole chip | 590 ps, 100 ps | 449.3 ps, 95.5 ps (SS) | `make flat-timing` on runs P14 and E7 |
 | Boundary paths, flat | 0 or more | +26.6 ps setup (SS), +5.3 ps hold (FF, partition to SRAM data pin), func and shift | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +26.6 ps setup (SS), +2.4 ps hold (FF), func and shift | same run (`runs/excerpts/flat_timing.txt`) |
 | Top router violations | 0 | 0, global route without overflow; 0 after the ECO's routing | runs R11 and E7 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | `signoff run signoff/ttb_top.toml --record`, run E7 |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | same run |
