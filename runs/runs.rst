@@ -60,6 +60,11 @@ E6      top        ring clock buffer, lost after   not run    not run    not run
                    routing
 E7      top        E6 with partition hold margin,  +11.5      0          +2.4 (FF)    0            0 router   27,405 cells  ``t_e3_eco.rst``
                    SIGNOFF PASS, every check
+C1      both       clean rebuild of P14 and R11    as P14,    as P14,    as P14,      0            0 router   as P14,       ``c1_rebuild.rst``
+                   from a fresh clone, same        R11        R11        R11                                  R11
+                   database at every stage
+G1      top        R11 placement, keep-out around  +21.6      0          -21.8 (FF)   0, no        0 router   36,983 inst.  ``c1_rebuild.rst``
+                   the trunk buffers, routed                                          GRT-0273
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. c1_rebuild.rst
+.. Run C1, a clean rebuild of both levels; faults for the own checks; the
+.. whole-chip flat timing; trunk keep-out run G1
+.. ===========================================================================
+
+=====================================================================
+Run C1: Clean Rebuild, Faults for the Own Checks, Trunk Keep-Out G1
+=====================================================================
+
+1 Clean rebuild, run C1
+=======================
+
+A fresh clone of the repository, with an empty ``build/`` of its own, ran
+``make -j2 signoff`` (6 threads for each flow step, as every run of record).
+``-j2`` signs the partition off while the top is built; the first attempt
+showed that ORFS's own Makefile races under ``-j2`` (it asked for
+``2_1_floorplan.sdc`` before synthesis had ended), so every call into ORFS
+now runs with ``-j1``.
+
+The ORFS logs give a checksum of each stage's database. Those of C1 equal
+those of the runs of record at every stage read so far:
+
+===============  =======================================  =======================================
+Stage            Runs of record                           C1
+===============  =======================================  =======================================
+Partition        P14: ``faf33e5a`` (global place),        the same at every stage; ``6_final.v``,
+                 ``c1f05fcb`` (detailed place),           SPEF and DEF equal byte for byte (the
+                 ``1bb02cb0`` (CTS), ``a92ded3c``         dates aside), and the three Liberty
+                 (global route), ``16839d43`` (detailed   views too
+                 route), ``63e62b84`` (fill)
+Top, base        R11: ``985ec6b7`` (floorplan),           the same at every stage
+                 ``5d63d440`` (global place),
+                 ``61c89550`` (detailed place),
+                 ``5053515a`` (CTS), ``2c99132e``
+                 (global route, 198 extra passes, six
+                 GRT-0273 warnings, as in R11)
+===============  =======================================  =======================================
+
+The synthesis netlists differ only in the source paths that Yosys writes
+into its attributes (``/work/main`` against the clone's folder).
+
+The partition's sign-off in C1 (``signoff run signoff/ttb_pair.toml -j 8``
+inside ``make -j2 signoff``) gave SIGNOFF PASS: 26 checks passed, and the
+``record`` check found every main figure within 2% of
+``runs/signoff.csv``. ``lock`` was not applicable there, since the clone
+does not stand beside the locked limits, and ``faults`` was not applicable
+because that run had started before the faults below were committed.
+
+2 Faults for the own checks
+===========================
+
+Each of the project's own checks is now seen to fail once on a bad input,
+through ``[[fault]]`` entries in both sign-off configurations
+(``tests/faults/README.md``). ``signoff run --only faults`` on runs P14 and
+E7 passed 5 of 5 on the partition (64 s) and 4 of 4 on the top (1,012 s),
+``runs/excerpts/faults.txt``.
+
+The first fault on the four-state check was not caught. With the output
+framer's frame flag (``active``) left out of reset, the Icarus run passed:
+the flag stayed unknown, but ``if (active)`` takes an unknown as false and
+the position decode gated it, so no control output was ever unknown. In
+hardware a power-up value of 1 would start a frame. ``make four-state`` now
+also runs the same bench in Verilator from four random power-up states
+(``--x-initial unique``, ``+verilator+rand+reset+2``) and requires equal
+signatures of the checked control values; the clean RTL gives the same
+signature in all four and in Icarus, and the fault gives four different
+ones.
+
+3 Flat timing over the whole chip
+=================================
+
+The flat timing check reported clock trees and the paths across the
+partition boundary. It now also reports the worst setup and hold over
+every path within a clock domain, inside the partitions too, where their
+registers see the clock through the top's tree rather than through the
+partition's timing view. The lane clocks are taken as asynchronous to the
+rest there: their crossings are bounded by the partition's own
+constraints and read by the Gray-bus check. On P14 and E7 all four
+sessions met (``runs/excerpts/flat_timing.txt``):
+
+=============  ===================  ===================
+Session        Setup, whole chip    Hold, whole chip
+=============  ===================  ===================
+func, SS       +26.6 ps             +27.4 ps
+func, FF       +203.7 ps            +2.4 ps
+shift, SS      +465.6 ps            +27.4 ps
+shift, FF      +585.0 ps            +2.4 ps
+=============  ===================  ===================
+
+The worst hold at FF, +2.4 ps, is the top's own path from the corner turn
+to an SRAM address pin, which the top's sign-off also reads at +2.4 ps.
+No path inside a partition is worse flat.
+
+4 Cause of GRT-0273, and run G1
+===============================
+
+In R11 the global router gave up the trunk's non-default rule on
+``clock_spine`` and ``clock_trunk`` (GRT-0273) after 29 extra passes each,
+in each of its three global routes. Its congestion reports show 430
+overflowing GCells after 5 passes, 22 after 15, and from the 20th pass
+on a single one: (196.65, 98.61) to (197.22, 99.18) um, capacity 19 and
+usage 202, the GCell of the centre buffer ``clock_trunk_centre``
+(BUFx16f). Both rule nets come down to its M1 pins there, among the
+deskew vote registers placed around it: within 3 um and 3 rows, cells
+cover 77% of the area around the centre buffer, 62% around the east branch
+buffer and 12% around the west one.
+
+Run G1 took R11's placement and changed only ``clock_trunk.tcl``: the
+centre and branch buffers go on the nearest legal site as fixed cells,
+with four placement blockages around each that keep other cells 2 um to
+each side and 2 rows above and below, stopping short of taps and end caps
+(``TOP_TRUNK_KEEPOUT_X = 2.0``, ``TOP_TRUNK_KEEPOUT_ROWS = 2``). A first
+attempt put one blockage over the buffer itself, and the placement check
+after the tree failed (DPL-0033: the buffers and five end caps not in
+rows).
+
+====================================  ========================  ========================
+Global route                          R11                       G1
+====================================  ========================  ========================
+Extra passes, three routes            198                       34
+GRT-0273 (rule given up)              6                         none
+Step time (6 threads)                 65.4 min                  22.5 min
+Wire length                           642,390 um                646,643 um
+Before its repair, SS                 setup -610.6 ps           setup -96.7 ps
+Before its repair, FF                 hold -12.3 ps             hold -19.9 ps
+Hold buffers of the step's repair     68 (53 and 15)            656 (516 and 140)
+After its repair, SS                  setup -63.0 ps,           setup -1.9 ps,
+                                      hold +24.9 ps             hold +3.1 ps
+After its repair, FF                  setup +179.6 ps,          setup +191.0 ps,
+                                      hold -0.6 ps              hold -27.4 ps
+Slew misses after its repair          64                        34
+====================================  ========================  ========================
+
+G1 then routed in 52.1 min with no violation left after the router's
+seventh pass (9,066 at the first), as R11 did after its sixth (9,760 at
+the first). The flow's final report (one SPEF for both corners, so an
+estimate next to sign-off) read setup +21.6 ps against R11's +9.1 ps,
+hold at FF -21.8 ps against -9.6 ps, and 13 slew misses against 29; it
+has 36,983 instances with fillers and taps, R11 36,697.
+
+The keep-out removes the overflow and keeps the rule on every trunk net,
+and global routing takes a third of the time. Hold at FF after the step's
+repair is 27 ps short where R11 was 0.6 ps short, so G1's post-route ECO
+would have more hold to mend. G1 is an experiment and not the design of
+record: its change is kept as ``runs/g1_trunk_keepout.patch``, outside the
+committed flow, whose stage checksums it would change.

@@ -65,12 +65,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 - The top of record, run E7, was first built by `eco.tcl` with the
   settings of `make top-eco` in a scratch work folder and installed in the
-  flow's `eco` variant. `make top-eco` then built the stage again from R11
-  (6 threads): the same router passes, and the same netlist and DEF; the
-  SPEF and GDS differ only in their time stamps. Sign-off ran on the first
-  build. The base run R11 itself was not rebuilt this session. The
-  flat-timing sessions on E7 ran with the commands of `make flat-timing`,
-  four side by side.
+  flow's `eco` variant; `make top-eco` then built the stage again from R11
+  with the same router passes, netlist and DEF. Run C1 (`make -j2 signoff`
+  in a fresh clone with an empty build folder) rebuilt the partition and
+  the top's base run: every stage's database equals that of P14 and R11
+  (`runs/c1_rebuild.rst`). C1's own ECO stage, sign-off of the top and own
+  checks are listed there as far as they had run.
 - Hold margins are thin: +2.4 ps at FF in the top's own timing (E7) and
   +5.3 ps in flat timing from a partition to an SRAM data pin (E7). Paths
   launched in a partition read about 14 ps less hold flat than through the
@@ -78,14 +78,17 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   than by reading flat timing.
 - The global router gives up the trunk's double-spacing rule (GRT-0273)
   after some 60 extra passes, in each of the three global routes of run
-  R11. Its congestion reports (read on R11) show why: from the 20th extra
-  pass on, one GCell alone overflows, (196.65, 98.61) to (197.22, 99.18) um,
-  with a usage of 202 against a capacity of 19. It holds the input pin of
-  the trunk's centre buffer `clock_trunk_centre` (BUFx16f), where both
-  rule nets, `clock_trunk` and `clock_spine`, come down to M1 among the
-  deskew vote registers placed around it. A keep-out around the trunk
-  buffers before legalisation, or a default-rule stub into their pins as
-  the column taps have, would be the remedy; neither has been run.
+  R11, so `clock_trunk` and `clock_spine` are routed without it. R11's
+  congestion reports show why: from the 20th extra pass on, one GCell alone
+  overflows (capacity 19, usage 202), the one that holds the pins of the
+  trunk's centre buffer among the deskew vote registers, at 77% density
+  around it. Run G1 fixed the centre and branch buffers on legal sites with
+  placement blockages 2 um and 2 rows around them: global routing then
+  converged in 34 extra passes without GRT-0273, in 22.5 min instead of
+  65.4, and routed with no violation; its final report read setup +21.6 ps
+  (R11 +9.1) and hold at FF -21.8 ps (R11 -9.6). G1 is not in the committed
+  flow (its change is `runs/g1_trunk_keepout.patch`): taking it means the
+  post-route ECO and sign-off again (`runs/c1_rebuild.rst`).
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
