@@ -142,6 +142,8 @@ has 36,983 instances with fillers and taps, R11 36,697.
 The keep-out removes the overflow and keeps the rule on every trunk net,
 and global routing takes a third of the time. Hold at FF after the step's
 repair is 27 ps short where R11 was 0.6 ps short, so G1's post-route ECO
-would have more hold to mend. G1 is an experiment and not the design of
-record: its change is kept as ``runs/g1_trunk_keepout.patch``, outside the
+would have more hold to mend. The post-route ECO on G1 (as run E8) was started beside C1's own ECO and
+stopped after 9 minutes, when the two detailed routers held 36 GB of the
+machine's 47 with a sign-off run beside them; it has not been run since.
+G1 is an experiment and not the design of record: its change is kept as ``runs/g1_trunk_keepout.patch``, outside the
 committed flow, whose stage checksums it would change.

@@ -12,10 +12,12 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 Both levels are signed off. The partition `ttb_pair` passes
 `signoff run signoff/ttb_pair.toml` (SIGNOFF PASS, run P14), and the top
 level `ttb_top` passes `signoff run signoff/ttb_top.toml` (SIGNOFF PASS,
-every check, run E7, recorded with `--record`). The top is routed with no
-router violation, repaired by its post-route ECO stage and streamed to GDS.
-The project's own checks (flat timing across the hierarchy, scan shift,
-Gray buses, targets) pass on P14 and E7. The remaining open items are
+30 checks with the faults of the own checks, run E7, recorded with
+`--record`). The top is routed with no router violation, repaired by its
+post-route ECO stage and streamed to GDS. The project's own checks (flat
+timing across the hierarchy, scan shift, Gray buses, targets, four-state
+reset, top LVS) pass on P14 and E7, and each is seen to fail on a damaged
+copy. The remaining open items are
 listed below.
 
 ![Top after routing](runs/ttb_top_routed.png)
@@ -49,7 +51,7 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Boundary paths, flat | 0 or more | +26.6 ps setup (SS), +5.3 ps hold (FF, partition to SRAM data pin), func and shift | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +26.6 ps setup (SS), +2.4 ps hold (FF), func and shift | same run (`runs/excerpts/flat_timing.txt`) |
 | Top router violations | 0 | 0, global route without overflow; 0 after the ECO's routing | runs R11 and E7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | `signoff run signoff/ttb_top.toml --record`, run E7 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 4 of 4 | `signoff run signoff/ttb_top.toml -j 8 --record`, run E7 (`runs/excerpts/ttb_top_signoff.txt`) |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | same run |
 | Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 27,405 cells and 30,339 nets | `signoff run signoff/ttb_top.toml`, run E7; `make top-lvs` on E7 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files | `make -j2 handoff` on runs P14 and E7 |
@@ -89,6 +91,16 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   (R11 +9.1) and hold at FF -21.8 ps (R11 -9.6). G1 is not in the committed
   flow (its change is `runs/g1_trunk_keepout.patch`): taking it means the
   post-route ECO and sign-off again (`runs/c1_rebuild.rst`).
+- Two mutants of the top's draw survive the bench (29 of 30 and 19 of 20
+  caught, above the bars; run E7's sign-off). Survivor 12 inverts the
+  clock of one elastic-buffer entry's clock gate, which stores the same
+  word half a lane cycle early and shows at no port (as survivor 10 of the
+  partition's draw, `runs/p10_routed.rst`). Survivor 104 holds the lane
+  side's clear request (`lane_request`) at 0. By reading the RTL, not by a
+  run: after a lane reset alone the lane hunts for a header again and the
+  core's reads stay in step with the lane's writes, so the bench's lane
+  resets end the same without the clear; a test that resets a lane while
+  its buffer is full, where the clear would matter, has not been written.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
