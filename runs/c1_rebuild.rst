@@ -19,7 +19,7 @@ showed that ORFS's own Makefile races under ``-j2`` (it asked for
 now runs with ``-j1``.
 
 The ORFS logs give a checksum of each stage's database. Those of C1 equal
-those of the runs of record at every stage read so far:
+those of the runs of record at every stage:
 
 ===============  =======================================  =======================================
 Stage            Runs of record                           C1
@@ -29,12 +29,13 @@ Partition        P14: ``faf33e5a`` (global place),        the same at every stag
                  ``1bb02cb0`` (CTS), ``a92ded3c``         dates aside), and the three Liberty
                  (global route), ``16839d43`` (detailed   views too
                  route), ``63e62b84`` (fill)
-Top, base        R11: ``985ec6b7`` (floorplan),           the same at every stage
-                 ``5d63d440`` (global place),
-                 ``61c89550`` (detailed place),
-                 ``5053515a`` (CTS), ``2c99132e``
-                 (global route, 198 extra passes, six
-                 GRT-0273 warnings, as in R11)
+Top, base        R11: ``985ec6b7`` (floorplan),           the same at every stage, with the same
+                 ``5d63d440`` (global place),             198 extra global-route passes, six
+                 ``61c89550`` (detailed place),           GRT-0273 warnings and router passes
+                 ``5053515a`` (CTS), ``2c99132e``         (9,760 violations at the first, none
+                 (global route), ``c82fe7a5``             after the sixth); ``6_final.v``, SPEF
+                 (detailed route), ``af1d7d1e`` (fill)    and DEF equal byte for byte (dates
+                                                          aside)
 ===============  =======================================  =======================================
 
 The synthesis netlists differ only in the source paths that Yosys writes
