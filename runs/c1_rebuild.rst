@@ -38,6 +38,10 @@ Top, base        R11: ``985ec6b7`` (floorplan),           the same at every stag
                                                           aside)
 ===============  =======================================  =======================================
 
+C1's post-route ECO stage (``make top-eco``) repeated E7's: the same
+router passes (9,953 violations at the first, none after the eighth), and
+``6_final.v``, SPEF and DEF equal to E7's byte for byte, the dates aside.
+
 The synthesis netlists differ only in the source paths that Yosys writes
 into its attributes (``/work/main`` against the clone's folder).
 
