@@ -828,6 +828,55 @@ module ttb_tb;
         lane_rst_n[lane] = 1'b1;
     endtask
 
+    // Lane reset while a crossing is read from a buffer that already holds
+    // all of it and the header of the next. A lead of 32.25 cycles, within
+    // the absorbed skew, fills the buffer that far. Only the crossing in
+    // progress shows whether the buffer was emptied, because the lock flag
+    // falls on the same lane edge as the clear request and passes as many
+    // core flops, so every later crossing is late in any case.
+    localparam real BUFFERED_LEAD     = 32.25;
+    localparam int  BUFFERED_PROGRESS = 5;
+
+    function automatic void plan_buffered_reset(int lane, int slot);
+        for (int other = slot; other <= slot + 5; other++)
+            lead_override[lane_slot_key(lane, other)] = BUFFERED_LEAD;
+        if (BUFFERED_LEAD > on_time_lead(lane, slot) + ABSORBED_SKEW)
+            fail("bench: the buffered lane reset leads by more than the buffer absorbs");
+        allow_progress(lane, slot, 11'(1) << BUFFERED_PROGRESS);
+        for (int other = slot + 1; other <= slot + 4; other++)
+            allow_progress(lane, other, PROGRESS_LATE);
+        allow_progress(lane, slot + 5, PROGRESS_ON_TIME);
+    endfunction
+
+    // The lead puts every lane edge a quarter cycle away from a core edge,
+    // and the reset falls half a lane cycle after one, 1.5 cycles after
+    // cycle 0 begins. The third stage of the reset synchronizer is set on the
+    // third lane edge after it, and the lane request rises on the fourth, at
+    // 10.25 cycles. The request passes two core flops, and the head is empty
+    // from cycle 13. Word 4 is read in cycle 11 and word 5 is due in cycle
+    // 14, so the crossing is late from word 5 for a clear in any of cycles 12
+    // to 14, one cycle either way. The release lets the lane lock on the
+    // header of slot + 5, as in lane_reset.
+    task automatic buffered_lane_reset(int lane, int slot);
+        wait_until(edge_time(real'(cycle0_edge(slot))) + 1.5 * period);
+        lane_rst_n[lane] = 1'b0;
+        wait_until(header_time(lane, slot + 3) - 3.5 * lane_spacing());
+        lane_rst_n[lane] = 1'b1;
+    endtask
+
+    // Cut crossing, late until relock, then the third header on time
+    function automatic void check_buffered_reset(int lane, int slot);
+        longint key;
+        int     expected;
+        for (int other = slot; other <= slot + 5; other++) begin
+            key      = lane_slot_key(lane, other);
+            expected = (other == slot) ? BUFFERED_PROGRESS : (other == slot + 5) ? 10 : 0;
+            if (!observed_progress.exists(key) || observed_progress[key] != expected)
+                fail($sformatf("lane %0d reset with a full buffer: slot %0d not seen with progress %0d",
+                               lane, other, expected));
+        end
+    endfunction
+
     task automatic ring_reset(int ring_cycles);
         @(posedge ring_clk);
         #(2.0 * period);
@@ -1292,6 +1341,9 @@ module ttb_tb;
         // must stay late.
         lead_override[lane_slot_key(7, 43)] = ABSORBED_SKEW + 6.0;
 
+        // Lane 3 reset in mid-read with a full buffer
+        plan_buffered_reset(3, 118);
+
         start_traffic(134);
 
         // Resets of the shortest length at several points of a crossing
@@ -1318,8 +1370,10 @@ module ttb_tb;
             wait_slot(first - 1);
             lane_reset(lane, first, (3 * lane) % 10, first + 2);
         end
+        buffered_lane_reset(3, 118);
 
         stop_traffic();
+        check_buffered_reset(3, 118);
         for (int pair = 0; pair < PAIRS; pair++)
             if (pair != 3)
                 check_pair_counters(pair, 1'b1);
