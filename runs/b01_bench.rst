@@ -39,3 +39,41 @@ or a dropped header's own), and only two all-late crossings in a row
 desynchronize. The smoke test then matched 605 frames.
 
 Not checked in these runs: gate-level simulation, which needs the netlists.
+
+4 Run B3, lane reset with a full buffer
+=======================================
+
+The top's mutant draw left survivor 104 in the buffer of lane 3
+(``u_pair1.had_buffer``): the next value of the lane side's clear request
+follows the lane reset, so the request falls one lane cycle after the
+reset ends rather than one cycle after the clear. Every crossing read
+around a lane reset was accepted with any progress, so a buffer that was
+never emptied would have passed as well.
+
+The ``lane_reset`` run now holds lane 3 at a lead of 32.25 cycles over
+slots 118 to 123 and resets it 1.5 cycles after cycle 0 of slot 118, while
+the whole crossing and the next header sit in its buffer. The clear reaches
+the core side in cycle 13, so slot 118 must read late from word 5, slots
+119 to 122 late, and slot 123 on time. With a copy of the RTL whose request
+never rises, the run fails at slot 118 (progress 10 where 5 is required)
+for seeds 1 to 7. The bench before this change passed that copy in all
+seven runs.
+
+Mutant 104 still survives. Its acknowledge returns three or four lane
+edges after the request rises, inside the four lane cycles that a reset
+must last, so the clear happens as before and no output changes. A reset
+shorter than the specification allows, or a lane clock faster than about
+1.5 core cycles, would be needed to show it.
+
+=========================  ==============================  ==============================
+Check (``--only``)         Top                             Partition
+=========================  ==============================  ==============================
+design, bench              27 of 27 items, 131 s           12 of 12 items, 106 s
+coverage                   99.75% lines, 99.19% branches   100% lines, 100% branches
+mutants (``-j 3``)         29 of 30, 19 of 20 (888 s),     28 of 30, 19 of 20 (774 s),
+                           survivors 12 and 104            survivors 10, 19 and 90
+=========================  ==============================  ==============================
+
+The draws are those of runs E7 and P14. The exact outcome covers the buffer
+of lane 3 only; around the other lanes' resets any progress is still
+accepted.

@@ -80,4 +80,7 @@ B1     first full bench on the RTL              26 of 27 items         ``b01_ben
 B2     ring responses keep their hop count      27 of 27 items, 25     ``b01_bench.rst``
                                                 cycles per crossing,
                                                 29 to the bank
+B3     lane reset with a full buffer, exact     27 of 27 items, top    ``b01_bench.rst``
+       outcome for lane 3                       and partition draws
+                                                unchanged
 =====  =======================================  =====================  ==============================
