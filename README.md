@@ -94,23 +94,24 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 - Two mutants of the top's draw survive the bench (29 of 30 and 19 of 20
   caught, above the bars; run E7's sign-off). Survivor 12 inverts the
   clock of one elastic-buffer entry's clock gate, which stores the same
-  word half a lane cycle early and shows at no port (as survivor 10 of the
-  partition's draw, `runs/p10_routed.rst`). Survivor 104, in the
+  word half a lane cycle early and shows at no port (as survivor 10 of
+  the partition's draw, `runs/p10_routed.rst`). Survivor 104, in the
   buffer of lane 3 (`u_pair1.had_buffer`), makes the lane side's clear
-  request (`lane_request`) fall one lane cycle after the lane's reset ends
-  instead of one cycle after the clear. The clear has then always
+  request (`lane_request`) fall one lane cycle after the lane's reset
+  ends instead of one cycle after the clear. The clear has then always
   happened: its acknowledge returns three or four lane edges after the
   request rises, within the four lane cycles that a reset must last, so
   no output changes in a zero-delay simulation with the bench's clock
   ratio. Only a reset shorter than the specification allows, or a lane
   clock faster than about 1.5 core cycles, would show it. The bench's
-  `lane_reset` run now resets lane 3 in mid-read while its buffer holds a
-  whole crossing and requires that crossing to read late from word 5. It
-  fails on a copy of the RTL whose request never rises, which the bench
-  passed before in all seven runs, and leaves the draws as they were (top
-  29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20, with the bench
-  of commit `a07f9a0`, run B3 in `runs/b01_bench.rst`). That exact test covers one buffer; around the
-  other lanes' resets any outcome is still accepted.
+  `lane_reset` run now resets lane 3 in mid-read while its buffer holds
+  a whole crossing and requires that crossing to read late from word 5.
+  It fails on a copy of the RTL whose request never rises, which the
+  bench passed before in all seven runs, and leaves the draws as they
+  were (top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20, with
+  the bench of commit `a07f9a0`, run B3 in `runs/b01_bench.rst`). That
+  exact test covers one buffer; around the other lanes' resets any
+  outcome is still accepted.
 - The bench's lane source can stretch a lane cycle next to a header, so a
   `short_lane_reset` of 10 ns may span three lane edges rather than the
   four that the specification requires. Whether it does has not been
