@@ -806,8 +806,9 @@ module ttb_tb;
         lane_rst_n[lane] = 1'b1;
     endtask
 
-    // Reset held for the shortest time allowed, four lane cycles, from half
-    // a word after a word of one slot; the lane relocks on the headers after it
+    // Reset held for the shortest time allowed, four lane clock edges, from
+    // half a word after a word of one slot; the lane relocks on the headers
+    // after it
     task automatic short_lane_reset(int lane, int slot, int word);
         real    asserted;
         real    asserted_edge;
@@ -824,7 +825,12 @@ module ttb_tb;
 
         wait_until(asserted);
         lane_rst_n[lane] = 1'b0;
-        wait_until(asserted + 4.0 * lane_spacing());
+
+        // Edges are counted, because the lane cycle before a header can be
+        // stretched and a fixed four cycles may then hold only three edges.
+        repeat (4)
+            @(posedge lane_clk[lane]);
+        #(0.5 * lane_spacing());
         lane_rst_n[lane] = 1'b1;
     endtask
 
@@ -1700,7 +1706,7 @@ module ttb_tb;
             ring_send({8'h00, 8'h01, address, new_value});
             repeat (delay)
                 @(posedge ring_clk);
-            ring_reset(3 + delay % 3);
+            ring_reset(4 + delay % 3);
             repeat (6)
                 @(posedge ring_clk);
             reg_read(address, value);
