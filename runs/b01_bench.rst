@@ -77,3 +77,43 @@ mutants (``-j 3``)         29 of 30, 19 of 20 (888 s),     28 of 30, 19 of 20 (7
 The draws are those of runs E7 and P14. The exact outcome covers the buffer
 of lane 3 only; around the other lanes' resets any progress is still
 accepted.
+
+5 Run B4, reset lengths
+=======================
+
+The specification requires every reset to last at least four cycles of
+its clock. A monitor, added to a scratch copy of the bench only, counted the
+rising edges of each clock while its reset was low, in all seven runs:
+
+==========  ===============  =====================================================
+Reset       Fewest edges     Where
+==========  ===============  =====================================================
+core        4                ``core_reset``, the reset of the shortest length
+ring        3                ``config``, three of the resets during a ring write
+lane        4                the four resets of the shortest length
+==========  ===============  =====================================================
+
+The ring resets asked for three ring cycles when the write's delay was 0, 3
+or 6. The lane resets of the shortest length waited a fixed four lane
+cycles. They met four edges in these runs, but the lane source stretches the
+cycle before the first header of a stream and before a late header: a
+reset placed before lane 3's header of slot 86, where the gap is 4.06 ns,
+held only three edges, and the bench passed it.
+
+The bench now waits for four rising edges of the lane's clock and half a
+lane cycle, and the ring resets last four to six ring cycles. With the
+monitor, every reset then held four edges or more, and every run's
+summary line was unchanged. On commit ``098037b``:
+
+=========================  ==============================  ==============================
+Check (``--only``)         Top                             Partition
+=========================  ==============================  ==============================
+design, bench              27 of 27 items, 127 s           12 of 12 items, 124 s
+coverage                   99.75% lines, 99.19% branches   100% lines, 100% branches
+mutants (``-j 3``)         29 of 30, 19 of 20 (925 s),     28 of 30, 19 of 20 (632 s),
+                           survivors 12 and 104            survivors 10, 19 and 90
+gatesim                    not run with this bench         14 of 14 items (606 s), on
+                                                           run C2's routed partition
+=========================  ==============================  ==============================
+
+The top's gate-level simulation with this bench has not been run.

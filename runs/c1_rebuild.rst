@@ -1,7 +1,7 @@
 .. ===========================================================================
 .. c1_rebuild.rst
-.. Run C1, a clean rebuild of both levels; faults for the own checks; the
-.. whole-chip flat timing; trunk keep-out run G1
+.. Runs C1 and C2, clean rebuilds of both levels; faults for the own
+.. checks; the whole-chip flat timing; trunk keep-out run G1
 .. ===========================================================================
 
 =====================================================================
@@ -152,3 +152,18 @@ stopped after 9 minutes, when the two detailed routers held 36 GB of the
 machine's 47 with a sign-off run beside them; it has not been run since.
 G1 is an experiment and not the design of record: its change is kept as ``runs/g1_trunk_keepout.patch``, outside the
 committed flow, whose stage checksums it would change.
+
+5 Clean rebuild, run C2
+=======================
+
+C1's top sign-off and own checks were cut off with the machine, and its
+build folder was lost. Run C2 repeated ``make -j2 signoff`` in a fresh clone
+with an empty build folder, beside the locked limits, from commit
+``a07f9a0`` (the bench of run B3). The partition's stage checksums equal
+P14's again (``faf33e5a`` global place, ``c1f05fcb`` detailed place,
+``1bb02cb0`` CTS, ``a92ded3c`` global route, ``16839d43`` detailed route,
+``63e62b84`` fill). Its detailed route took 70 min of the 6 threads.
+
+The partition's sign-off gave SIGNOFF PASS with 28 checks passed, ``lock``,
+``faults`` (5 of 5) and ``record`` (19 of 19 figures within 2% of
+``runs/signoff.csv``) among them, and ``make scan-check`` passed.

@@ -65,6 +65,9 @@ C1      both       clean rebuild of P14 and R11    as P14,    as P14,    as P14,
                    database at every stage
 G1      top        R11 placement, keep-out around  +21.6      0          -21.8 (FF)   0, no        0 router   36,983 inst.  ``c1_rebuild.rst``
                    the trunk buffers, routed                                          GRT-0273
+C2      both       clean rebuild from a fresh      as P14     as P14     as P14       0            0 router   as P14        ``c1_rebuild.rst``
+                   clone; partition sign-off
+                   PASS, top still running
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs
@@ -82,5 +85,8 @@ B2     ring responses keep their hop count      27 of 27 items, 25     ``b01_ben
                                                 29 to the bank
 B3     lane reset with a full buffer, exact     27 of 27 items, top    ``b01_bench.rst``
        outcome for lane 3                       and partition draws
+                                                unchanged
+B4     every reset held four edges of its own   27 of 27 items, draws  ``b01_bench.rst``
+       clock                                    and coverage
                                                 unchanged
 =====  =======================================  =====================  ==============================

@@ -112,10 +112,13 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   the bench of commit `a07f9a0`, run B3 in `runs/b01_bench.rst`). That
   exact test covers one buffer; around the other lanes' resets any
   outcome is still accepted.
-- The bench's lane source can stretch a lane cycle next to a header, so a
-  `short_lane_reset` of 10 ns may span three lane edges rather than the
-  four that the specification requires. Whether it does has not been
-  checked.
+- A monitor in a scratch copy of the bench counted the clock edges under
+  every reset of all seven runs (run B4, `runs/b01_bench.rst`). Three ring
+  resets of the `config` run lasted three ring edges, below the
+  specification's four cycles, and a fixed four lane cycles can hold only
+  three edges where the lane source stretches the cycle before a header.
+  The bench now counts edges for both. The monitor is not part of the
+  bench, so a later stimulus change is not checked by it.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register.
