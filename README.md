@@ -31,9 +31,9 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Throughput | 25 cycles per crossing | 25 | bench `+test=workload` |
 | Release to last bank write | 30 cycles or fewer | 29 | bench `+test=workload` (trailer field) |
 | Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` |
-| Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.19% branches | `signoff run signoff/ttb_top.toml --record`, run E7 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
-| Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, run P14 |
+| Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.19% branches | `signoff run signoff/ttb_top.toml --record`, run E7; the same on the current bench, run B4 |
+| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same runs |
+| Mutants, partition draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run signoff/ttb_pair.toml`, runs P14 and B4 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, faults 5 of 5 | `signoff run signoff/ttb_pair.toml -j 6 --record`, run P14 (`runs/excerpts/ttb_pair_signoff.txt`) |
 | Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run P14 |
 | Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | `signoff run signoff/ttb_pair.toml`, run P14 |
