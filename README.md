@@ -121,7 +121,12 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   bench, so a later stimulus change is not checked by it.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
-  in the partition's `lane_state` register.
+  in the partition's `lane_state` register. Survivor 19 of the
+  partition's draw changes only those bits.
+- Survivor 90 of the partition's draw leaves one stray bank write after a
+  core reset of four cycles, which the crossing written after the reset
+  overwrites before any frame reads it (`runs/p10_routed.rst`). No test
+  that reads the bank before that write has been written.
 
 ## RTL freeze
 
