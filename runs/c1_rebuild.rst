@@ -167,3 +167,33 @@ P14's again (``faf33e5a`` global place, ``c1f05fcb`` detailed place,
 The partition's sign-off gave SIGNOFF PASS with 28 checks passed, ``lock``,
 ``faults`` (5 of 5) and ``record`` (19 of 19 figures within 2% of
 ``runs/signoff.csv``) among them, and ``make scan-check`` passed.
+
+The top's base run took the same path as R11 up to the clock tree: its
+checksums equal R11's through CTS (``985ec6b7`` floorplan, ``5d63d440``
+global place, ``61c89550`` detailed place, ``5053515a`` CTS). Global route
+ended on the same figures as R11's, with six GRT-0273 warnings, a wire
+length of 642,390 um, 68 hold buffers (53 and 15), setup -63.0 ps and hold
++24.9 ps at SS, and setup +179.6 ps and hold -0.6 ps at FF, but its log
+counts 195 extra passes against the 198 recorded for R11, and the database
+checksum is ``96243963`` where R11's and C1's were ``2c99132e``. The cause
+was not found. The step took 105 min, 40 more than R11's, with the
+continuous-integration run below sharing the machine. The detailed router's
+first pass then found 9,760 violations, as in R11.
+
+When this record was written, C2 was in the top's detailed route (60% of
+the router's second pass, 5,365 violations, at 18:00 after a start at
+14:28). The top's ECO stage, its sign-off and the own checks on C2 have
+not run, and C2's figures for them are not recorded.
+
+6 Continuous integration on the current bench
+=============================================
+
+``.ci/run`` in a fresh clone, with an empty ``HOME`` and only ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, ran ``make ci`` on
+commit ``2ac5bd1`` without an error in 28 min 45 s (74 min of CPU). Design
+and bench passed at both levels (27 of 27 and 12 of 12 items), coverage and
+mutants passed on the top (CI runs them at the top only), the partition
+flow through global placement passed its floorplan check, and ``signoff
+run --early`` failed nothing on either level (4 and 3 checks passed;
+``lock`` is not applicable outside the locked limits' folder).
+The run is 9 min over the 20 min aimed at, with C2's global route beside it.

@@ -65,14 +65,18 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 
 ## Open items
 
-- The top of record, run E7, was first built by `eco.tcl` with the
+- No single `make -j2 signoff` from a clean checkout has yet run to its
+  end. The top of record, run E7, was first built by `eco.tcl` with the
   settings of `make top-eco` in a scratch work folder and installed in the
   flow's `eco` variant; `make top-eco` then built the stage again from R11
-  with the same router passes, netlist and DEF. Run C1 (`make -j2 signoff`
-  in a fresh clone with an empty build folder) rebuilt the partition and
-  the top's base run: every stage's database equals that of P14 and R11
-  (`runs/c1_rebuild.rst`). C1's own ECO stage, sign-off of the top and own
-  checks are listed there as far as they had run.
+  with the same router passes, netlist and DEF. Run C1, in a fresh clone,
+  rebuilt the partition, the top's base run and its ECO stage equal to
+  P14, R11 and E7, and passed the partition's sign-off, but was cut off
+  before the top's sign-off. Run C2 passed the partition's sign-off again
+  (28 checks), equalled R11 through the clock tree and R11's figures
+  after global route, and was in the top's detailed route when this was
+  written; its top ECO, sign-off and own checks have not run
+  (`runs/c1_rebuild.rst`).
 - Hold margins are thin: +2.4 ps at FF in the top's own timing (E7) and
   +5.3 ps in flat timing from a partition to an SRAM data pin (E7). Paths
   launched in a partition read about 14 ps less hold flat than through the
