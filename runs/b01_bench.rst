@@ -117,3 +117,24 @@ gatesim                    not run with this bench         14 of 14 items (606 s
 =========================  ==============================  ==============================
 
 The top's gate-level simulation with this bench has not been run.
+
+6 Run B5, reset lengths checked by the bench
+============================================
+
+The bench now counts the rising edges of each reset's own clock while the
+reset is low and fails at the release when there are fewer than four: the
+core and ring resets and each lane's. With the ring resets of the
+``config`` run set back to three cycles in a scratch copy, the top's bench
+failed that run ("ring reset held for 3 ring clock edges", three times)
+and passed the other 26 items. With the bench of this change:
+
+=========================  ==============================  ==============================
+Check (``--only``)         Top                             Partition
+=========================  ==============================  ==============================
+design, bench              27 of 27 items, 139 s           12 of 12 items, 126 s
+coverage                   99.75% lines, 99.19% branches   100% lines, 100% branches
+mutants (``-j 3``)         29 of 30, 19 of 20 (963 s)      28 of 30, 19 of 20 (768 s)
+=========================  ==============================  ==============================
+
+The survivors are those of run B4. Gate-level simulation with this bench
+has not been run.

@@ -90,4 +90,7 @@ B3     lane reset with a full buffer, exact     27 of 27 items, top    ``b01_ben
 B4     every reset held four edges of its own   27 of 27 items, draws  ``b01_bench.rst``
        clock                                    and coverage
                                                 unchanged
+B5     the bench fails a reset of fewer than    27 of 27 items, draws  ``b01_bench.rst``
+       four edges of its clock                  and coverage
+                                                unchanged
 =====  =======================================  =====================  ==============================

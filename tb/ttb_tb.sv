@@ -184,6 +184,39 @@ module ttb_tb;
     end
 
     // ========================================================================
+    // Reset lengths
+    // ========================================================================
+
+    // Every reset must see four rising edges of its own clock, so that it
+    // passes the three-stage reset synchronizer and acts for a cycle.
+    localparam int RESET_EDGES = 4;
+
+    int core_reset_edges = 0;
+    int ring_reset_edges = 0;
+
+    always @(negedge core_rst_n) core_reset_edges = 0;
+    always @(posedge core_clk) if (core_rst_n === 1'b0) core_reset_edges++;
+    always @(posedge core_rst_n)
+        if (core_reset_edges < RESET_EDGES)
+            fail($sformatf("bench: core reset held for %0d core clock edges", core_reset_edges));
+
+    always @(negedge ring_rst_n) ring_reset_edges = 0;
+    always @(posedge ring_clk) if (ring_rst_n === 1'b0) ring_reset_edges++;
+    always @(posedge ring_rst_n)
+        if (ring_reset_edges < RESET_EDGES)
+            fail($sformatf("bench: ring reset held for %0d ring clock edges", ring_reset_edges));
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset_length
+        int edges = 0;
+
+        always @(negedge lane_rst_n[lane]) edges = 0;
+        always @(posedge lane_clk[lane]) if (lane_rst_n[lane] === 1'b0) edges++;
+        always @(posedge lane_rst_n[lane])
+            if (edges < RESET_EDGES)
+                fail($sformatf("bench: lane %0d reset held for %0d lane clock edges", lane, edges));
+    end
+
+    // ========================================================================
     // Markers and the release grid
     // ========================================================================
 

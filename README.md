@@ -121,8 +121,8 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   resets of the `config` run lasted three ring edges, below the
   specification's four cycles, and a fixed four lane cycles can hold only
   three edges where the lane source stretches the cycle before a header.
-  The bench now counts edges for both. The monitor is not part of the
-  bench, so a later stimulus change is not checked by it.
+  The bench now counts edges for both, and fails any reset that sees
+  fewer than four rising edges of its own clock (run B5).
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register. Survivor 19 of the
