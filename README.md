@@ -123,6 +123,11 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   three edges where the lane source stretches the cycle before a header.
   The bench now counts edges for both, and fails any reset that sees
   fewer than four rising edges of its own clock (run B5).
+- The sign-off runs of record, P14 and E7, ran the bench as it stood
+  before runs B3 to B5. Bench, coverage and mutants were run again at both
+  levels with the current bench, and the partition's gate-level simulation
+  on run C2's partition, all passing; the top's gate-level simulation has
+  not been run with it.
 - Bits 6 and 7 of the partition status word (buffer overflow) reach the top
   but no top port, so no bench run can see them. The overflow stays visible
   in the partition's `lane_state` register. Survivor 19 of the
