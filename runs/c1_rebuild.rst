@@ -180,10 +180,12 @@ was not found. The step took 105 min, 40 more than R11's, with the
 continuous-integration run below sharing the machine. The detailed router's
 first pass then found 9,760 violations, as in R11.
 
-When this record was written, C2 was in the top's detailed route (60% of
-the router's second pass, 5,365 violations, at 18:00 after a start at
-14:28). The top's ECO stage, its sign-off and the own checks on C2 have
-not run, and C2's figures for them are not recorded.
+The detailed route then followed R11's passes (9,760, 1,481, 949, 34, 9
+and no violation after the sixth) in 98 min, with a database checksum of
+``3583115b`` against R11's ``c82fe7a5``. When this record was written, C2
+was in the base run's final report; the top's ECO stage, its sign-off and
+the own checks on C2 have not run, and C2's figures for them are not
+recorded.
 
 6 Continuous integration on the current bench
 =============================================

@@ -67,8 +67,8 @@ G1      top        R11 placement, keep-out around  +21.6      0          -21.8 (
                    the trunk buffers, routed                                          GRT-0273
 C2      both       clean rebuild from a fresh      as P14     as P14     as P14       0            0 router   as P14        ``c1_rebuild.rst``
                    clone; partition sign-off       (top: R11  (top: not  (top: R11    (top: 0)     (top: not
-                   PASS; top reached detailed      at GRT)    run)       at GRT)                   run)
-                   route
+                   PASS; top routed on R11's       at GRT)    run)       at GRT)                   run)
+                   passes, ECO not run
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -73,9 +73,9 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   rebuilt the partition, the top's base run and its ECO stage equal to
   P14, R11 and E7, and passed the partition's sign-off, but was cut off
   before the top's sign-off. Run C2 passed the partition's sign-off again
-  (28 checks), equalled R11 through the clock tree and R11's figures
-  after global route, and was in the top's detailed route when this was
-  written; its top ECO, sign-off and own checks have not run
+  (28 checks), equalled R11 through the clock tree, R11's figures after
+  global route and R11's router passes, with other database checksums
+  from global route on; its top ECO, sign-off and own checks have not run
   (`runs/c1_rebuild.rst`).
 - Hold margins are thin: +2.4 ps at FF in the top's own timing (E7) and
   +5.3 ps in flat timing from a partition to an SRAM data pin (E7). Paths
