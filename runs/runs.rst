@@ -66,8 +66,8 @@ C1      both       clean rebuild of P14 and R11    as P14,    as P14,    as P14,
 G1      top        R11 placement, keep-out around  +21.6      0          -21.8 (FF)   0, no        0 router   36,983 inst.  ``c1_rebuild.rst``
                    the trunk buffers, routed                                          GRT-0273
 C2      both       clean rebuild from a fresh      as P14     as P14     as P14       0            0 router   as P14        ``c1_rebuild.rst``
-                   clone; partition sign-off       (top: R11  (top: not  (top: R11    (top: 0)     (top: not
-                   PASS; top routed on R11's       at GRT)    run)       at GRT)                   run)
+                   clone; partition sign-off       (top: R11  (top: not  (top: R11    (top: 0)     (top: 0
+                   PASS; top routed on R11's       at GRT)    run)       at GRT)                   router)
                    passes, ECO not run
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
