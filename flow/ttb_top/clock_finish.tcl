@@ -142,10 +142,23 @@ detailed_placement
 # ============================================================================
 
 # The partitions' registers are clocked their own insertion delay after the
-# core_clk pin, the mean of the view's shortest and longest paths. Each
-# column's register tree is delayed to match, by buffers at its root, or,
-# where it is already later, the column's partition pins are delayed by one
-# buffer that drives both stubs, so they stay matched.
+# core_clk pin, the mean of the view's shortest and longest paths. Every
+# column's register tree and every column's pair of partitions is brought
+# to one common arrival, the latest among them, within a window of
+# TOP_CLOCK_BALANCE_TOLERANCE (ps): a register tree is delayed by buffers
+# at its root, a pair of partitions by buffers on the stub that drives both
+# core_clk pins, so they stay matched.
+#
+# Run C3 balanced each column's partitions to its own registers, and a
+# single BUFx4 step overshot (partitions 14 to 21 ps early, 50 to 57 ps late
+# with it), so the buffers were taken out. Routed, its column register
+# means then lay 33 ps apart (393.9 to 427.2 ps at SS) and the partitions
+# up to 40 ps before them, which set the core clock's whole-chip skew
+# (126.4 ps in flat timing). Here each step tries every size of
+# TOP_CLOCK_DELAY_BUFFER, the tree's buffers and TOP_CLOCK_BUFFER, a
+# stronger one adding less delay, and keeps the one that leaves the group
+# closest to the common arrival; a step that brings it no closer is taken
+# out, and the group ends there.
 set pair_latency ""
 foreach file $::env(SLOW_LIB_FILES) {
   if { ![string match *ttb_pair* [file tail $file]] } {
@@ -167,16 +180,19 @@ if { $pair_latency eq "" } {
 }
 puts [format "Partition insertion delay %.1f ps" $pair_latency]
 
-# One delay buffer on a clock net, driving the given loads or all of them;
-# returns the buffer
-proc insert_delay { net loads x y name } {
-  set options [list -buffer_cell $::env(TOP_CLOCK_DELAY_BUFFER) -net $net \
+# One delay buffer of the given cell on a clock net, driving the given loads
+# or all of them; returns the buffer
+proc insert_delay { net loads x y name cell } {
+  set options [list -buffer_cell $cell -net $net \
     -location [list $x $y] -buffer_name $name -net_name ${name}_out]
   if { [llength $loads] } {
     lappend options -load_pins [get_pins $loads]
   }
   insert_buffer {*}$options
-  foreach inst [[ord::get_db_block] getInsts] {
+  # insert_buffer appends a number to the name. The new buffer is on the
+  # net either way round, so it is looked for there alone.
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    set inst [$iterm getInst]
     if { [string match ${name}* [$inst getName]] } {
       return $inst
     }
@@ -210,57 +226,124 @@ proc remove_delay { inst } {
   $keep setDoNotTouch $untouchable
 }
 
-proc column_mismatch { pins registers pair_latency } {
-  set pin_arrival      [mean [lmap pin $pins { clock_arrival $pin }]]
-  set register_arrival [mean [lmap pin $registers { clock_arrival $pin }]]
-  return [list [expr {$register_arrival - $pin_arrival - $pair_latency}] $pin_arrival $register_arrival]
+# Mean arrival of a group: a column's registers, or its two partitions'
+# registers (core_clk pins plus the view's insertion delay)
+proc group_arrival { column side } {
+  upvar #0 balance_registers registers balance_latency pair_latency
+  if { $side eq "registers" } {
+    return [mean [lmap pin [dict get $registers $column] { clock_arrival $pin }]]
+  }
+  return [expr {[mean [lmap pin [partition_pins $column] { clock_arrival $pin }]] + $pair_latency}]
 }
 
-# Column 4 is the east strip, whose tree hangs on column 3's tap
-estimate_parasitics -placement
-set tolerance $::env(TOP_CLOCK_BALANCE_TOLERANCE)
-foreach column [lsort -integer [dict keys $column_registers]] {
-  set partition [expr {min($column, 3)}]
-  set pins      [list u_pair$partition/core_clk u_pair[expr {$partition + 4}]/core_clk]
-  set registers [dict get $column_registers $column]
-  set root_net  clock_leaf_$column
-  lassign [box_centre [[$block findInst clock_leaf_root_$column] getBBox]] x y
+proc partition_pins { column } {
+  return [list u_pair$column/core_clk u_pair[expr {$column + 4}]/core_clk]
+}
 
-  # A buffer that leaves the columns further apart than before is taken out
-  # again, and the balance ends there.
-  for { set step 0 } { $step < 12 } { incr step } {
-    lassign [column_mismatch $pins $registers $pair_latency] mismatch pin_arrival register_arrival
-    puts [format "Column %d: partition pins %.1f ps, registers %.1f ps, mismatch %+.1f ps" \
-      $column $pin_arrival $register_arrival $mismatch]
-    if { abs($mismatch) < $tolerance } {
-      break
+# The net that a new delay buffer of a group goes on: the output of the
+# register root's last delay buffer, or the net at the partitions' pins
+proc group_net { column side } {
+  set block [ord::get_db_block]
+  if { $side eq "partitions" } {
+    return [[[$block findInst u_pair$column] findITerm core_clk] getNet]
+  }
+  set net [$block findNet clock_leaf_$column]
+  while { 1 } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match clock_leaf_delay_${column}_* [[$iterm getInst] getName]] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
-    if { $mismatch < 0 } {
-      set buffer [insert_delay $root_net {} $x [expr {$y + 1.08 * ($step + 1)}] \
-        clock_leaf_delay_${column}_$step]
-      set root_net [[[$buffer findITerm Y] getNet] getName]
-    } elseif { $column < 4 } {
-      set stub_net [[[$block findInst u_pair$partition] findITerm core_clk] getNet]
-      unset_dont_touch [get_nets [$stub_net getName]]
-      set buffer [insert_delay [$stub_net getName] $pins $x [expr {$y - 2.16 - 1.08 * $step}] \
-        clock_stub_delay_${column}_$step]
-      set_dont_touch [get_nets [$stub_net getName]]
-      set stub_net [[$buffer findITerm Y] getNet]
-      set_dont_touch [get_nets [$stub_net getName]]
-    } else {
-      utl::warn FLW 813 [format "East strip registers %.1f ps later than column 3's partitions" $mismatch]
-      break
+    if { $next eq "NULL" } {
+      return $net
     }
-    estimate_parasitics -placement
-    set after [lindex [column_mismatch $pins $registers $pair_latency] 0]
-    if { abs($after) >= abs($mismatch) } {
-      puts [format "Column %d: %s overshoots to %+.1f ps, taken out" $column [$buffer getName] $after]
-      remove_delay $buffer
+    set net $next
+  }
+}
+
+# A delay buffer for a group, beside the column's register root. The stub
+# nets keep their dont_touch.
+proc place_delay { column side name cell } {
+  set block [ord::get_db_block]
+  lassign [box_centre [[$block findInst clock_leaf_root_$column] getBBox]] x y
+  set net [group_net $column $side]
+  if { $side eq "registers" } {
+    return [insert_delay [$net getName] {} $x [expr {$y + 1.08}] $name $cell]
+  }
+  unset_dont_touch [get_nets [$net getName]]
+  set buffer [insert_delay [$net getName] [partition_pins $column] $x [expr {$y - 2.16}] $name $cell]
+  set_dont_touch [get_nets [$net getName]]
+  set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  return $buffer
+}
+
+set ::balance_registers $column_registers
+set ::balance_latency   $pair_latency
+set delay_cells [lsort -unique [concat $::env(TOP_CLOCK_DELAY_BUFFER) \
+  $::env(TOP_CLOCK_TREE_BUFFERS) $::env(TOP_CLOCK_BUFFER)]]
+set window $::env(TOP_CLOCK_BALANCE_TOLERANCE)
+set groups {}
+foreach column [lsort -integer [dict keys $column_registers]] {
+  lappend groups [list $column registers]
+  if { $column < 4 } {
+    lappend groups [list $column partitions]
+  }
+}
+
+# A buffer in one group moves the others by a few ps through the shared
+# trunk and tap buffers, so the groups are visited again, up to three
+# passes, with the common arrival taken anew at each.
+estimate_parasitics -placement
+set count 0
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set arrivals [lmap group $groups { group_arrival {*}$group }]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$target - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "Clock balance, pass %d: groups %s ps, spread %.1f ps" $pass \
+    [join [lmap a $arrivals { format %.1f $a }] " "] $spread]
+  if { $spread < $window } {
+    break
+  }
+  foreach group $groups {
+    lassign $group column side
+    for { set step 0 } { $step < 8 } { incr step } {
+      set before [expr {[group_arrival $column $side] - $target}]
+      if { $before > -$window / 2.0 } {
+        break
+      }
+      # One buffer is placed and tried at each size; placement parasitics
+      # do not change with the size.
+      set name [expr {$side eq "registers" ? "clock_leaf_delay" : "clock_stub_delay"}]_${column}_${count}_
+      incr count
+      set buffer [place_delay $column $side $name [lindex $delay_cells 0]]
       estimate_parasitics -placement
-      break
+      set best_cell ""
+      set best      [expr {abs($before)}]
+      foreach cell $delay_cells {
+        replace_cell [get_cells [$buffer getName]] $cell
+        set after [expr {[group_arrival $column $side] - $target}]
+        if { abs($after) < $best } {
+          set best      [expr {abs($after)}]
+          set best_cell $cell
+        }
+      }
+      if { $best_cell eq "" } {
+        puts [format "Column %d %s: %+.1f ps, no delay buffer brings them closer" $column $side $before]
+        remove_delay $buffer
+        estimate_parasitics -placement
+        break
+      }
+      replace_cell [get_cells [$buffer getName]] $best_cell
+      puts [format "Column %d %s: %+.1f ps, %s %s, now %+.1f ps" $column $side $before \
+        [$buffer getName] $best_cell [expr {[group_arrival $column $side] - $target}]]
     }
   }
 }
+set arrivals [lmap group $groups { group_arrival {*}$group }]
+puts [format "Clock balance: groups %s ps, spread %.1f ps" \
+  [join [lmap a $arrivals { format %.1f $a }] " "] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 detailed_placement
 
 # ============================================================================
