@@ -258,48 +258,121 @@ dict for {net_name names} $clock_groups {
 }
 puts "eco: $clock_buffers clock buffers"
 
-# The columns' stub buffers, each of which drives the core clock pins of
-# two partitions, take the size that brings their column closest to the
-# earliest column at the slow corner, and never earlier than it. A late
-# column sets the core clock's skew over all registers, top and
-# partitions (flat timing), where a column earlier than the rest does not.
-proc column_arrival { driver } {
-  set latest 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver/Y]] \
-                 -filter "direction == input"] {
-    set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+# Clock balance on the extracted wires. The tree's delay buffers from
+# clock_finish.tcl (clock_leaf_delay_* at the column register roots,
+# clock_stub_delay_* on the partitions' stubs) take, one at a time and in
+# two passes, the size among TOP_ECO_BALANCE_BUFFERS that brings the
+# groups' mean arrivals at the slow corner closest together: each column's
+# registers, and each column's two partitions' registers (core_clk pins
+# plus the view's insertion delay). On run C3 the placement estimates of
+# the tree step left the routed column means 33 ps apart.
+proc leaf_column { net } {
+  for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
+    if { [regexp {^clock_leaf_(\d)$} [$net getName] -> column] } {
+      return $column
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return -1
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input eq "NULL" } {
+      return -1
+    }
+    set net [$input getNet]
   }
-  return $latest
+  return -1
 }
 
-set stubs {}
-foreach pair [get_cells -quiet u_pair*] {
-  set pin [get_pins -quiet [get_full_name $pair]/core_clk]
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if { [llength $driver] == 1 } {
-    lappend stubs [get_full_name [get_cells -of_objects $driver]]
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+set pair_latency ""
+foreach file $::env(SLOW_LIB_FILES) {
+  if { ![string match *ttb_pair* [file tail $file]] } {
+    continue
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regexp {pin\("?core_clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $kind]
+    regexp $pattern $clock_pin -> value
+    lappend values $value
+  }
+  set pair_latency [mean $values]
+}
+if { $pair_latency eq "" } {
+  utl::error FLW 821 "No ttb_pair view among SLOW_LIB_FILES"
+}
+
+set balance_groups [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if { $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+    continue
+  }
+  set column [leaf_column [$clock getNet]]
+  if { $column >= 0 } {
+    dict lappend balance_groups "registers $column" [get_pins [$inst getName]/CLK]
   }
 }
-set stubs [lsort -unique $stubs]
-set earliest [tcl::mathfunc::min {*}[lmap stub $stubs { column_arrival $stub }]]
-foreach stub $stubs {
-  set db_stub [$block findInst $stub]
-  set untouchable [$db_stub isDoNotTouch]
-  $db_stub setDoNotTouch 0
-  set master [get_property [get_cells $stub] ref_name]
-  set best [list [expr { [column_arrival $stub] - $earliest }] $master]
-  foreach candidate $::env(TOP_ECO_STUB_BUFFERS) {
-    replace_cell $stub $candidate
-    set late [expr { [column_arrival $stub] - $earliest }]
-    if { $late >= 0 && $late < [lindex $best 0] } {
-      set best [list $late $candidate]
+for { set column 0 } { $column < 4 } { incr column } {
+  dict set balance_groups "partitions $column" \
+    [get_pins [list u_pair$column/core_clk u_pair[expr { $column + 4 }]/core_clk]]
+}
+
+proc group_means { } {
+  set means {}
+  dict for {group pins} $::balance_groups {
+    set mean [mean [lmap pin $pins { get_property $pin arrival_max_rise }]]
+    if { [lindex $group 0] eq "partitions" } {
+      set mean [expr { $mean + $::pair_latency }]
+    }
+    lappend means $mean
+  }
+  return $means
+}
+
+proc group_spread { } {
+  set means [group_means]
+  return [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]
+}
+
+set knobs [lsort [lmap cell [get_cells -quiet {clock_leaf_delay_* clock_stub_delay_*}] {
+  get_full_name $cell }]]
+puts [format "eco: clock groups %s ps, spread %.1f ps, %d delay buffers" \
+  [join [lmap m [group_means] { format %.1f $m }] " "] [group_spread] [llength $knobs]]
+foreach pass {1 2} {
+  foreach knob $knobs {
+    set db_knob [$block findInst $knob]
+    set untouchable [$db_knob isDoNotTouch]
+    $db_knob setDoNotTouch 0
+    set master [get_property [get_cells $knob] ref_name]
+    set best [list [group_spread] $master]
+    foreach candidate $::env(TOP_ECO_BALANCE_BUFFERS) {
+      replace_cell $knob $candidate
+      set spread [group_spread]
+      if { $spread < [lindex $best 0] - 0.1 } {
+        set best [list $spread $candidate]
+      }
+    }
+    replace_cell $knob [lindex $best 1]
+    $db_knob setDoNotTouch $untouchable
+    if { [lindex $best 1] ne $master } {
+      puts [format "eco: clock balance pass %d, %s %s (was %s), spread %.1f ps" \
+        $pass $knob [lindex $best 1] $master [lindex $best 0]]
     }
   }
-  replace_cell $stub [lindex $best 1]
-  $db_stub setDoNotTouch $untouchable
-  puts [format "eco: column stub %s %s, %.1f ps after the earliest column (was %s)" \
-    $stub [lindex $best 1] [lindex $best 0] $master]
 }
+puts [format "eco: clock groups %s ps, spread %.1f ps" \
+  [join [lmap m [group_means] { format %.1f $m }] " "] [group_spread]]
 
 # ============================================================================
 # Estimates
