@@ -334,7 +334,10 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
         estimate_parasitics -placement
         break
       }
+      # replace_cell leaves the estimates stale for the next insertion
+      # (EST-0104)
       replace_cell [get_cells [$buffer getName]] $best_cell
+      estimate_parasitics -placement
       puts [format "Column %d %s: %+.1f ps, %s %s, now %+.1f ps" $column $side $before \
         [$buffer getName] $best_cell [expr {[group_arrival $column $side] - $target}]]
     }
