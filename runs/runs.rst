@@ -90,6 +90,10 @@ E9a     top        full-reroute ECO on C2 at 4     not run    not run    not run
 E9      top        ECO on C2 routing only the      +0.66      0          -3.40 (FF)   not run      0 router   not run       ``e9_incremental_eco.rst``
                    777 changed nets, base SPEF
                    read
+C5      top        C4's placement, per-column      +67.2      not run    -15.9 (FF)   0, no        not run    not run       ``c6_clock_balance.rst``
+                   balance, global route           (GRT)                 (GRT)        GRT-0273
+C6      top        C4's placement, M8, one         +94.1      0          +8.2 (FF)    0, no        0 router   532,275 um    ``c6_clock_balance.rst``
+                   common clock arrival, ECO       (ECO)                 (ECO)        GRT-0273                (base)
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -93,26 +93,28 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   and sign-off. The skew has no fix yet.
   C3 was stopped once and started again on the new views, so it is not
   a clean run either, and it ran beside other jobs of up to 25 threads.
-- Hold at FF is the weak point of the current top flow. With the trunk's
-  rule kept, the tree nets between clock buffers along the spine lose the
-  M6 tracks to the three ruled nets there and drop to M4, whose resistance
-  makes far leaves 60 to 95 ps late at FF (run K1,
-  `runs/k1_keepout_hold.rst`). C3's top ended its global-route repair
-  20.7 ps short of hold at FF with 724 hold buffers, and its routed base
-  run 14.5 ps short, which its post-route ECO mends with 466 more. Opening
-  M8 to routing keeps the tree on M6: run C4, the top built again with
-  `MAX_ROUTING_LAYER = M8`, ended its global route with hold at FF +9.8 ps
-  and setup +37.4 ps at SS, with 273 hold buffers, in 16 min. C4 has not
-  been routed in detail, extracted or signed off, so M8 is not yet in the
-  committed flow.
-- With the views of run V1 the partition's insertion delay reads 136.9 ps
-  at SS instead of 113.0 ps, and `clock_finish.tcl` leaves the columns 14
-  to 21 ps off the partitions (tolerance 10 ps): its only step on a
-  partition stub, one delay buffer, overshoots to -51 ps and is taken out
-  (runs C3 and C4). The partitions then clock about 20 ps before the top's
-  registers, and the core clock's whole-chip skew in C3 reads 126.4 ps
-  against the specification's 100 ps (E7: 95.5 ps). A balance step finer
-  than one delay buffer is needed and has not been written.
+- Hold at FF was the weak point of the top flow with the trunk keep-out.
+  With the trunk's rule kept, the tree nets between clock buffers along
+  the spine lost the M6 tracks to the three ruled nets there and dropped
+  to M4, whose resistance made far leaves 60 to 95 ps late at FF (run K1,
+  `runs/k1_keepout_hold.rst`). The top now routes up to M8, with the clock
+  nets between buffers on M6 to M8 (commit `c6332c8`). Run C6
+  (`runs/c6_clock_balance.rst`) ended its global route with hold at FF
+  -9.8 ps (C3: -20.7 ps), routed with no violation and a wire length of
+  532,275 um (C3: 585,311 um), and its post-route ECO estimated hold at FF
+  +8.2 ps after 411 hold buffers (C3: 466).
+- The core clock's whole-chip skew in C3, 126.4 ps against 100 ps, came
+  from the column balance: it matched each column's partitions to that
+  column's registers only, on placement estimates, and its single stub
+  buffer overshot and was taken out. Routed, C3's column means lay 33 ps
+  apart and the partitions before them all. The balance now brings every
+  column's registers and every pair of partitions to one common arrival,
+  trying every buffer size at each step, and the post-route ECO sizes
+  those buffers again on the extracted wires (commits `04a5fe5`,
+  `0b73b78`, `95f6c52`). In C6 the eight groups ended 3.0 ps apart at the
+  tree step and 6.1 ps apart on the routed wires (C3: 43.7 ps). Each
+  column's own spread (20 to 71 ps in C3) is not balanced by this step.
+  C6's sign-off and flat timing are reported in its record.
 - The partition's timing views are fixed at their cause (run V1,
   `runs/v1_partition_view.rst`): the constraints' 10 fF output load had
   been counted into every clock-to-output arc, and the clock pins saw an
