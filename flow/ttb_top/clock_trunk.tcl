@@ -321,7 +321,7 @@ global_connect
 # 1,000 to 1,600 tracks of overflow on each stub at the partitions' clock
 # pins and did not converge (runs R8 and R9).
 create_ndr -name clock_trunk_rule -width {M1:M9 *1} \
-  -spacing {M1:M5 *1 M6:M8 *2 M9 *1}
+  -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 foreach net [concat [list $port_net $trunk_net $spine_net] $branch_nets] {
   assign_ndr -ndr clock_trunk_rule -net [$net getName]
 }

@@ -167,7 +167,7 @@ export HOLD_SLACK_MARGIN           = 10
 # After global routing, route_repair.tcl repairs design and timing on the
 # routes in two rounds, in place of the flow's own repair.
 export MIN_ROUTING_LAYER      = M2
-export MAX_ROUTING_LAYER      = M8
+export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/route_repair.tcl

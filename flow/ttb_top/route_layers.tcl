@@ -5,8 +5,7 @@
 
 # Clock nets that drive only buffers, the trunk among them, take M6 and M7.
 # Nets that reach registers or partition pins keep the signal layers.
-set_routing_layers -clock M6-M8
-set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.47030E-01
+set_routing_layers -clock M6-M7
 
 # Overall use is about 16%, but the spine's rows above and below the SRAMs
 # and between the banks overflowed at the platform's 25% reserve on every
