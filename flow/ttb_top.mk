@@ -125,13 +125,17 @@ top-final: top-inputs
 #                        path starts at a partition pin, which read some 14 ps
 #                        less in flat timing (ps)
 #   TOP_ECO_SETUP_FLOOR  but only while their setup slack is over it (ps)
+#   TOP_ECO_EARLY_CLOCK  core clock register pins this many ps before the
+#                        mean of them all at the slow corner get a delay
+#                        buffer, TOP_ECO_EARLY_BUFFER
 #   TOP_ECO_BALANCE_BUFFERS the sizes that the tree's delay buffers may
 #                        take in the clock balance
 TOP_ECO_DIRS    = $(foreach dir,logs objects reports results,$(TOP_WORK)/$(dir)/asap7/ttb_top/eco)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ttb_top/eco
 TOP_ECO_VARS    = TOP_ECO_SLEW_LIMIT=320 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_CLOCK_SLEW=60 \
                   TOP_ECO_CLOCK_SPAN=20 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PARTITION_HOLD_MARGIN=22 \
-                  TOP_ECO_SETUP_FLOOR=100 \
+                  TOP_ECO_SETUP_FLOOR=100 TOP_ECO_EARLY_CLOCK=25 \
+                  TOP_ECO_EARLY_BUFFER=BUFx2_ASAP7_75t_L \
                   TOP_ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
                   TOP_ECO_BALANCE_BUFFERS="BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
                   TOP_ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L

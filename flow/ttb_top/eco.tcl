@@ -470,6 +470,55 @@ dict for {net_name sinks} $slew_nets {
 puts "eco: $slew_buffers slew buffers"
 
 # ============================================================================
+# 2b. Early register clocks
+# ============================================================================
+
+# A register clock pin of the core clock that the tree clocks more than
+# TOP_ECO_EARLY_CLOCK ps before the mean of those pins at the slow corner
+# gets a delay buffer beside its pin, one more a pass while it is still
+# early. On run C6 two registers stood alone 46 and 32 ps before that mean
+# (u_latency.last_word[5], u_core_reset.first_stage), the next 17 ps, and
+# the first set the core clock's whole-chip skew in flat timing (105.7 ps
+# against 100 ps). This runs ahead of the hold repair, which then sees the
+# later clocks.
+proc register_clock_pins { } {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+    if { [string match */CLK [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set early_buffers 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set pins [register_clock_pins]
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
+  set early {}
+  foreach pin $pins arrival $arrivals {
+    if { $arrival < $mean - $::env(TOP_ECO_EARLY_CLOCK) } {
+      lappend early [get_full_name $pin] $arrival
+    }
+  }
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach {name arrival} $early {
+    set location [nearest_row_point {*}[pin_point $name]]
+    set buffer eco_early_$early_buffers
+    insert_buffer -buffer_cell $::env(TOP_ECO_EARLY_BUFFER) -load_pins [get_pins $name] \
+      -location $location -buffer_name $buffer -net_name ${buffer}_net
+    [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]] setSigType CLOCK
+    puts [format "eco: %s at %s, clock %.1f ps against a mean of %.1f ps" \
+      $buffer $name $arrival $mean]
+    incr early_buffers
+  }
+}
+puts "eco: $early_buffers early clock buffers"
+
+# ============================================================================
 # 3. Hold
 # ============================================================================
 
