@@ -7,6 +7,8 @@
 # checks are all run, and the target fails at the end if any of them failed.
 SIGNOFF_OUT  := $(CURDIR)/build/signoff
 SIGNOFF_JOBS ?= 8
+# --record on the run of record renews runs/signoff.csv ('signoff help project')
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(addprefix $(SIGNOFF_OUT)/status_,pair.txt top.txt checks.txt)
 
 .PHONY: signoff signoff-pair signoff-top signoff-checks
@@ -25,7 +27,7 @@ signoff: signoff-pair signoff-top signoff-checks
 signoff-pair: pair-views
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/status_pair.txt
-	signoff run signoff/ttb_pair.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ttb_pair \
+	signoff run signoff/ttb_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ttb_pair \
 	    && echo "ttb_pair signoff pass" >> $(SIGNOFF_OUT)/status_pair.txt \
 	    || echo "ttb_pair signoff fail" >> $(SIGNOFF_OUT)/status_pair.txt
 	$(MAKE) --no-print-directory scan-shift \
@@ -38,7 +40,7 @@ signoff-top: pair-views
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/status_top.txt
 	$(MAKE) --no-print-directory top-eco \
-	    && signoff run signoff/ttb_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ttb_top \
+	    && signoff run signoff/ttb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ttb_top \
 	    && echo "ttb_top signoff pass" >> $(SIGNOFF_OUT)/status_top.txt \
 	    || echo "ttb_top signoff fail" >> $(SIGNOFF_OUT)/status_top.txt
 

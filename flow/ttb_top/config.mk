@@ -131,9 +131,10 @@ export CAP_MARGIN        = 20
 
 # clock_trunk.tcl builds the core clock's trunk, spine tree and column taps
 # and hands the tree builder only the column register nets and the ring
-# clock. clock_finish.tcl hangs the SRAMs on the register trees, balances
-# each column against its partitions' insertion delay within the tolerance
-# (ps), reads the constraints again with the tree built and repairs timing.
+# clock. clock_finish.tcl hangs the SRAMs on the register trees, brings
+# every column's registers and every column's partition pair to one common
+# arrival within the tolerance (ps, the window around the latest group's
+# mean), reads the constraints again with the tree built and repairs timing.
 # SDC_FILE is gone by then, so the constraints keep a name of their own.
 export PRE_CTS_TCL                 = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL                = $(TOP_FLOW_DIR)/clock_finish.tcl
