@@ -169,10 +169,56 @@ After its edits its estimates read setup +94.1 ps and hold +30.0 ps at SS,
 and hold +8.2 ps at FF, with no slew or capacitance violation. It then
 routed every signal net again.
 
-6 Status
-========
+6 Run C6: sign-off
+==================
 
-When this section was written the ECO's detailed route was still running,
-and neither the top's sign-off nor the project's own checks had been run
-on C6. ``make four-state``, ``make model-check`` and ``make gate-clock``,
-which read only the RTL and the bench, passed in C6's clone.
+The top's sign-off (``signoff run signoff/ttb_top.toml -j 8 --record``)
+ended::
+
+  SIGNOFF FAIL ttb_top (not signed off): 26 passed; failed: routing, drc,
+  levels, faults; record N/A (17 figures written)
+
+Slack at every corner and mode (36 of 36), bench 27 of 27, gate-level
+simulation 14 of 14, mutants, IR drop, SDC and the outline goals passed.
+``lvs`` passed, so the taps beside the trunk buffers serve their wells,
+and ``clocks`` passed, so the ECO's clock buffer per cluster of pins
+serves the ring reset flop. Its figures are setup +95.9 ps at SS, hold
++7.2 ps at FF and 134.11 mW. The four failures are described below.
+
+- ``routing``: 458 nets use M8, above the top layer of M7 that the
+  specification's limits set for the top. The M8 change (commit
+  ``c6332c8``) breaks that limit and is taken back.
+- ``drc``: 11 markers of M8.S.5 (M8 spacing where an edge is 80 to
+  120 nm long), from the signal and clock wires on M8. They go with M8.
+- ``levels``: the partition's GDS that C6 copied from C3 had been merged
+  again after C3's partition sign-off had judged it, so no partition run
+  had judged the GDS that C6 read. A partition built and signed off in
+  the same run, as ``make signoff`` does, does not meet this.
+- ``faults``: the clean runs of two own checks failed. Flat timing read
+  the core clock's whole-chip skew at 105.7 ps against 100 ps
+  (insertion 460.4 ps). The latest pin is the clock pin of partition 4's
+  bank SRAM (``g_pair[4].u_bank.u_bank/rclk``, 460.4 ps); the earliest are
+  two registers alone far before the rest, ``u_latency.last_word[5]``
+  (338.3 ps) and ``u_core_reset.first_stage`` (351.2 ps), with every other
+  pin at 362.5 ps or later. ``make top-lvs`` found 1,962 mismatches, nets
+  with no layout: its layer map ends at M7, so it never read the M8
+  wires.
+
+The picture below is the flow's own picture of the routed top after the
+ECO, scaled down.
+
+.. image:: c6_top_routed.png
+
+7 Run C7: early register clocks, cut off
+=========================================
+
+Run C7 repeated C6's post-route ECO on a copy of C6's database with a new
+step ahead of the hold repair: a core clock register pin clocked more than
+25 ps before the mean of all of them at SS gets a BUFx2 delay buffer
+beside its pin (commit ``b89c86a``). It gave ``u_core_reset.first_stage``
+(401.3 ps against a mean of 433.8 ps) and ``u_latency.last_word[5]``
+(387.0 ps) one buffer each, and added 398 hold buffers. Its estimates
+were setup +94.1 ps and hold +30.0 ps at SS, hold +8.2 ps at FF. The
+session ended during the ECO's detailed route, so C7 has no routed
+database and no sign-off. A partition sign-off started beside it to
+judge the partition's GDS for ``levels`` was cut off too.

@@ -92,8 +92,14 @@ E9      top        ECO on C2 routing only the      +0.66      0          -3.40 (
                    read
 C5      top        C4's placement, per-column      +67.2      not run    -15.9 (FF)   0, no        not run    not run       ``c6_clock_balance.rst``
                    balance, global route           (GRT)                 (GRT)        GRT-0273
-C6      top        C4's placement, M8, one         +94.1      0          +8.2 (FF)    0, no        0 router   532,275 um    ``c6_clock_balance.rst``
-                   common clock arrival, ECO       (ECO)                 (ECO)        GRT-0273                (base)
+C6      top        C4's placement, M8, one         +95.9      0          +7.2 (FF)    0, no        11 M8.S.5  532,275 um    ``c6_clock_balance.rst``
+                   common clock arrival, ECO,      (signoff)             (signoff)    GRT-0273                wire
+                   SIGNOFF FAIL (routing on M8,
+                   drc, levels, flat skew 105.7
+                   ps, top LVS without M8)
+C7      top        C6's ECO with early register    +94.1      not run    +8.2 (FF)    not run      not run    not run       ``c6_clock_balance.rst``
+                   clocks; cut off in the ECO's    (ECO)                 (ECO)
+                   detailed route
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -97,12 +97,14 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   With the trunk's rule kept, the tree nets between clock buffers along
   the spine lost the M6 tracks to the three ruled nets there and dropped
   to M4, whose resistance made far leaves 60 to 95 ps late at FF (run K1,
-  `runs/k1_keepout_hold.rst`). The top now routes up to M8, with the clock
-  nets between buffers on M6 to M8 (commit `c6332c8`). Run C6
-  (`runs/c6_clock_balance.rst`) ended its global route with hold at FF
-  -9.8 ps (C3: -20.7 ps), routed with no violation and a wire length of
-  532,275 um (C3: 585,311 um), and its post-route ECO estimated hold at FF
-  +8.2 ps after 411 hold buffers (C3: 466).
+  `runs/k1_keepout_hold.rst`). Routing up to M8, with the clock nets
+  between buffers on M6 to M8 (commit `c6332c8`), gave run C6
+  (`runs/c6_clock_balance.rst`) hold at FF -9.8 ps after global route (C3:
+  -20.7 ps) and +7.2 ps at sign-off, but the specification's limits set
+  the top's top layer at M7, and C6's sign-off failed `routing` (458 nets
+  on M8) and `drc` (11 markers of M8.S.5). The top routes up to M7 again
+  (commit `bdbc5d2`), so the cause found in K1 stands again, and hold at
+  FF rests on the post-route ECO as in C3.
 - The core clock's whole-chip skew in C3, 126.4 ps against 100 ps, came
   from the column balance: it matched each column's partitions to that
   column's registers only, on placement estimates, and its single stub
@@ -114,7 +116,14 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
   `0b73b78`, `95f6c52`). In C6 the eight groups ended 3.0 ps apart at the
   tree step and 6.1 ps apart on the routed wires (C3: 43.7 ps). Each
   column's own spread (20 to 71 ps in C3) is not balanced by this step.
-  C6's sign-off and flat timing are reported in its record.
+  C6's flat timing read the whole-chip skew at 105.7 ps against 100 ps,
+  set by two registers far before the rest (`u_latency.last_word[5]`
+  at 338.3 ps, `u_core_reset.first_stage` at 351.2 ps, the next at
+  362.5 ps) against the bank SRAM clock pin of partition 4 at 460.4 ps.
+  The post-route ECO now gives a core clock register pin more than 25 ps
+  before the mean a delay buffer beside it (commit `b89c86a`), which run
+  C7 applied to those two before it was cut off; no routed run has it
+  yet.
 - The partition's timing views are fixed at their cause (run V1,
   `runs/v1_partition_view.rst`): the constraints' 10 fF output load had
   been counted into every clock-to-output arc, and the clock pins saw an
