@@ -100,6 +100,10 @@ C6      top        C4's placement, M8, one         +95.9      0          +7.2 (F
 C7      top        C6's ECO with early register    +94.1      not run    +8.2 (FF)    not run      not run    not run       ``c6_clock_balance.rst``
                    clocks; cut off in the ECO's    (ECO)                 (ECO)
                    detailed route
+C8      both       make signoff from empty at      +74.2      0          +5.5 (FF)    0, no        0 router   583,940 um    ``c8_signoff.rst``
+                   ab657ad, 3 h 19 min; partition  (signoff)             (signoff)    GRT-0273                wire
+                   SIGNOFF PASS; top SIGNOFF FAIL
+                   (faults: flat skew 118.7 ps)
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

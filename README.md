@@ -9,18 +9,16 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
 ![Partition after routing](runs/ttb_pair_routed.png)
 
-Both levels have signed off on their runs of record. The partition
-`ttb_pair` passes `signoff run signoff/ttb_pair.toml` (SIGNOFF PASS, run
-P14), and the top level `ttb_top` passes `signoff run signoff/ttb_top.toml`
-(SIGNOFF PASS, 30 checks with the faults of the own checks, run E7,
-recorded with `--record`). The top is routed with no router violation,
-repaired by its post-route ECO stage and streamed to GDS. The project's own
-checks (flat timing across the hierarchy, scan shift, Gray buses, targets,
-four-state reset, top LVS) pass on P14 and E7, and each is seen to fail on
-a damaged copy. E7 predates the trunk keep-out and the partition views now
-in the flow, and no single `make signoff` of the current flow has yet run
-to its end with SIGNOFF PASS at both levels. The open items are listed
-below.
+The latest run, C8 (`runs/c8_signoff.rst`), is one `make -j2 signoff`
+from an empty build folder at commit `ab657ad`, 3 h 19 min on this
+machine. The partition gave SIGNOFF PASS, also with `--release`, with
+every stage checksum equal to runs P14 and C3. The top gave SIGNOFF FAIL
+on one check, `faults`, because the project's flat timing misses the core
+clock's whole-chip skew (118.7 ps against 100 ps at SS); its 29 other
+checks passed, with setup +74.2 ps at SS and hold +5.5 ps at FF. The top
+is therefore not signed off on the current flow. The earlier runs of
+record, P14 and E7, both gave SIGNOFF PASS on an older flow. The open
+items are listed below.
 
 ![Top after routing](runs/ttb_top_routed.png)
 
@@ -66,6 +64,18 @@ Each figure names the run that gave it. Runs are recorded in `runs/`.
 | Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 19 of 20 | same run |
 
 ## Open items
+
+- Run C8: the core clock's whole-chip skew in flat timing is 118.7 ps
+  against 100 ps, so the top's `faults` check and `make flat-timing` fail.
+  The balance's group means lie within 20 ps; the latest pins hang on
+  leaves whose parent nets take 43 ps of wire against 22 ps on their
+  sister nets (slew 133 to 160 ps at the leaf buffers' inputs). The cause
+  of those parent nets has not been traced and no fix is in the flow. The
+  ECO's early-clock step gave 313 pins a BUFx2 each in C8 where it was
+  written for lone registers; it needs a bound. The hand-off's top timing
+  at FF differs by 2.2 ps on the ring ports, over its 2 ps tolerance
+  (`make handoff` fails there). CI has not been timed on this machine.
+  No release tag has been made, since the top is not signed off.
 
 - No single `make -j2 signoff` from a clean checkout has yet run to its
   end. Runs C1 and C2 (`runs/c1_rebuild.rst`) repeated P14 and R11 but were
