@@ -6,22 +6,16 @@
 # Clock nets that drive only buffers, the trunk among them, take M6 and M7.
 # Nets that reach registers or partition pins keep the signal layers.
 #
-# Signal nets take M2 to M5 and leave M6 and M7 to those clock nets. With
-# signals on M2 to M7, M6 carried 23% of the global route's demand, and 17
-# of the register trees' nets between buffers were routed in part on M4
-# and M5, with detours of up to 40 um to the logic band's edge (run C9,
-# which built C8's flow again: one global route on its tree step's
-# database). Those nets were the parents of the late leaves that set the
-# core clock's whole-chip skew in C8 (118.7 ps against 100 ps). With
-# signals on M2 to M5 the same global route put no tree net below M6, the
-# latest leaf-buffer input of each column fell by 2 to 33 ps and the
-# latest register clock arrival by 44 ps (534.5 to 490.9 ps at SS, global
-# route estimates), with no overflow, and slow-corner setup read +35.7 ps
-# against -162.3 ps. The router's overflow iterations still put some
-# signal nets on M6 and M7 (3,096 in run C11), so route_repair.tcl and
-# eco.tcl set the signal layers back to M2 to M7 for detailed routing,
-# which stops on a guide outside them (DRT-0155).
-set_routing_layers -signal M2-M5 -clock M6-M7
+# Signal nets take M2 to M7. Holding them to M2 to M5 (runs C11 and C12)
+# put every tree net on M6 and M7, but the global router then gave M6
+# and M7 a capacity of 1,800,065 and 1,794,690 against 1,152,375 and
+# 1,161,604 with signals on M2 to M7 (run C12's and C9's global-route
+# logs), so the power straps and the 12% reserve did not reduce the
+# layers that only clock nets may use, and the overflow iterations still
+# put 221,085 of demand on M6. 61% of the first detailed-route pass's
+# 79,812 violations in C12 lay on M6, V6 and M7 (shorts, end-of-line
+# keep-outs and cut spacing), and the router did not converge.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Overall use is about 16%, but the spine's rows above and below the SRAMs
 # and between the banks overflowed at the platform's 25% reserve on every
