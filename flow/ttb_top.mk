@@ -42,7 +42,7 @@ TOP_INPUTS_place     := $(filter $(addprefix flow/ttb_top/,scan_stitch.tcl) \
 TOP_INPUTS_cts       := $(filter $(addprefix flow/ttb_top/,clock_trunk.tcl clock_finish.tcl scan_reorder.tcl) \
                           flow/common/scan_reorder.tcl,$(TOP_HOOKS)) \
                         $(TOP_PAIR_DIR)/ttb_pair_fast.lib
-TOP_INPUTS_route     := $(filter $(addprefix flow/ttb_top/,route_layers.tcl route_repair.tcl),$(TOP_HOOKS))
+TOP_INPUTS_route     := $(filter $(addprefix flow/ttb_top/,route_layers.tcl route_repair.tcl tree_route.tcl),$(TOP_HOOKS))
 TOP_INPUTS_finish    := $(filter flow/ttb_top/final_fixes.tcl,$(TOP_HOOKS)) $(TOP_PAIR_GDS)
 TOP_INPUTS_synth     := $(TOP_CONFIG) $(filter-out %/ttb_pair.sv,$(sort $(wildcard rtl/*.sv))) \
                         $(sort $(wildcard constraints/ttb_top_*.sdc)) $(TOP_PAIR_DIR)/ttb_pair_slow.lib \

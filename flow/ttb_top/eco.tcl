@@ -700,9 +700,9 @@ puts "eco: [llength $changed] nets changed: [lrange $changed 0 40]"
 
 global_route -end_incremental
 
-# The block's signal layers go back to the flow's M2 to M7 for detailed
-# routing, as at the end of route_repair.tcl, since some guides of the base
-# run lie on M6 and M7 (DRT-0155, run C11).
+# The block's signal layers for detailed routing are the flow's M2 to M7,
+# as route_layers.tcl sets them for global routing; the detailed router
+# stops on a guide outside them (DRT-0155, run C11).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 if { [env_var_equals TOP_ECO_DRY 1] } {

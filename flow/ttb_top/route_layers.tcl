@@ -16,9 +16,15 @@
 # 79,812 violations in C12 lay on M6, V6 and M7 (shorts, end-of-line
 # keep-outs and cut spacing), and the router did not converge.
 set_routing_layers -signal M2-M7 -clock M6-M7
+set ::tree_route_layers {M6 M7}
 
 # Overall use is about 16%, but the spine's rows above and below the SRAMs
 # and between the banks overflowed at the platform's 25% reserve on every
 # layer. The upper layers keep 12%.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.12
+
+# The register trees' nets between buffers are routed alone first and
+# their tracks held in the last global route (tree_route.tcl, called from
+# route_repair.tcl).
+source [file join [file dirname [info script]] tree_route.tcl]

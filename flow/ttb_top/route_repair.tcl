@@ -152,20 +152,20 @@ proc route_round { round } {
   detailed_placement
   check_placement
 
+  # The last global route gives the detailed router its guides, and routes
+  # the register trees' nets first (tree_route.tcl).
+  if { $round == 2 } {
+    ::tree_route_first
+  }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_round_$round.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing
   route_report "round $round, after"
+  if { $round == 2 } {
+    ::tree_route_restore
+  }
 }
 
 route_round 1
 route_round 2
 write_guides $::env(RESULTS_DIR)/route.guide
-
-# route_layers.tcl keeps signals on M2 to M5 while the global router
-# assigns layers, but the router's overflow iterations still give some
-# signal nets guides on M6 and M7 (3,096 nets in run C11), and the
-# detailed router stops on a guide outside the block's signal layers
-# (DRT-0155). The block's signal layers go back to the flow's M2 to M7
-# for detailed routing; the guides stay as the global router left them.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
