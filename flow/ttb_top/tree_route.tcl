@@ -79,6 +79,19 @@ proc ::tree_route_read { file } {
   return $guides
 }
 
+proc ::tree_route_write { file guides } {
+  set fh [open $file w]
+  dict for {name lines} $guides {
+    puts $fh $name
+    puts $fh "("
+    foreach line $lines {
+      puts $fh $line
+    }
+    puts $fh ")"
+  }
+  close $fh
+}
+
 # Pass 1 and the held tracks
 proc ::tree_route_first { } {
   set block [ord::get_db_block]
@@ -88,7 +101,18 @@ proc ::tree_route_first { } {
   global_route
   set file $::env(RESULTS_DIR)/tree_route.guide
   write_guides $file
-  set ::tree_route_guides [::tree_route_read $file]
+  # After an earlier global route in the same session the file also holds
+  # every other net's old routes (run C13's first try held all 29,415
+  # nets' and reserved 7,276 segments), so only the tree nets' are kept.
+  set all [::tree_route_read $file]
+  set ::tree_route_guides [dict create]
+  foreach net $nets {
+    set name [$net getName]
+    if { ![dict exists $all $name] } {
+      error "tree_route: tree net $name has no route from the first pass"
+    }
+    dict set ::tree_route_guides $name [dict get $all $name]
+  }
 
   # The GCell is the smallest guide
   set gcell 0
@@ -135,6 +159,7 @@ proc ::tree_route_first { } {
   # Reading a guide file ends the restriction to the tree nets. The timing
   # that the router consults during pass 2 then finds only the tree nets
   # routed (EST-0026 on every other net), which is expected here.
+  ::tree_route_write $file $::tree_route_guides
   grt::read_guides $file
   suppress_message EST 26
   puts [format "tree_route: %d tree nets routed alone, %d held track segments" \
@@ -152,21 +177,17 @@ proc ::tree_route_restore { } {
   write_guides $all
   set guides [::tree_route_read $all]
   set merged $::env(RESULTS_DIR)/tree_route_merged.guide
-  set fh [open $merged w]
   set restored 0
-  dict for {name lines} $guides {
-    if { [dict exists $::tree_route_guides $name] } {
-      set lines [dict get $::tree_route_guides $name]
+  dict for {name lines} $::tree_route_guides {
+    if { [dict exists $guides $name] } {
+      dict set guides $name $lines
       incr restored
     }
-    puts $fh $name
-    puts $fh "("
-    foreach line $lines {
-      puts $fh $line
-    }
-    puts $fh ")"
   }
-  close $fh
+  if { $restored != [dict size $::tree_route_guides] } {
+    error "tree_route: $restored of [dict size $::tree_route_guides] tree nets have a second-pass route"
+  }
+  ::tree_route_write $merged $guides
   grt::read_guides $merged
   puts "tree_route: guides of $restored tree nets set back to their first pass"
 }
