@@ -16,8 +16,7 @@ of one hardened lane-pair partition ``ttb_pair``, 16 SRAMs, the crossbar and
 eight output framers. Both levels are delivered as hard blocks with the
 views below. Function, ports and registers are specified in the block
 specification and the interface specification. Every figure in this
-datasheet names the run that measured it, and figures still to come from the
-release run are marked *[release run: ...]*.
+datasheet names the run that measured it; the run of record is C13.
 
 2 Views
 =======
@@ -112,10 +111,10 @@ unconstrained. The top's figures are listed below.
 ======  =====  ======  ===================  ===================
 Level   Mode   Check   Sign-off style (ps)  Hand-off views (ps)
 ======  =====  ======  ===================  ===================
-top     func   setup   *[release run, SS]*  *[release run, SS]*
-top     func   hold    *[release run, FF]*  *[release run, FF]*
-top     shift  setup   *[release run, SS]*  *[release run, SS]*
-top     shift  hold    *[release run, FF]*  *[release run, FF]*
+top     func   setup   +45.81 (SS)          +46.47 (SS)
+top     func   hold    +7.20 (FF)           +7.20 (FF)
+top     shift  setup   +298.27 (SS)         +298.27 (SS)
+top     shift  hold    +7.20 (FF)           +7.20 (FF)
 ======  =====  ======  ===================  ===================
 
 The two can differ in port paths only. Each port budget counts from a
@@ -168,14 +167,14 @@ tree from its pin.
 Insertion delay is counted from the clock pin, with its driving cell and
 the derates, to the latest register. Skew is the latest late arrival less
 the earliest early arrival, with the derate on the shared path taken out.
-The figures below are from ``make flat-timing`` on runs P14 and E7, over
-every register of the top and the eight partitions.
+The figures below are from ``make flat-timing`` on run C13, over every
+register of the top and the eight partitions.
 
 ===================  =========  ================  ================  ================  ================
 Clock                Registers  SS insertion      SS skew (ps)      FF insertion      FF skew (ps)
                                 (ps)                                (ps)
 ===================  =========  ================  ================  ================  ================
-``core_clk``         17,360     449.3 (limit      95.5 (limit 100)  296.2             69.8
+``core_clk``         17,360     444.3 (limit      89.0 (limit 100)  295.1             62.6
                                 590)
 ``lane_em0_clk``     869        230.4 (limit      46.2 (limit 80)   153.4             43.5
                                 350)
@@ -183,7 +182,10 @@ Clock                Registers  SS insertion      SS skew (ps)      FF insertion
 ===================  =========  ================  ================  ================  ================
 
 Lanes 1 to 7 are within 0.3 ps of lane 0, and the worst lane at SS reads
-230.6 ps and 46.2 ps. ``ring_clk`` is not measured by the flat timing.
+230.5 ps and 46.2 ps. The core clock's tree nets between buffers are
+routed before every other net at the top's last global route
+(``flow/ttb_top/tree_route.tcl``); without that, run C8 read 479.1 ps and
+118.7 ps at SS. ``ring_clk`` is not measured by the flat timing.
 Inside the partition alone, measured from its own pins by sign-off, the
 mean arrival at SS is 126.4 ps for ``core_clk`` and 190.9 ps for the lane
 clocks, with at most 25.4 ps of skew (run C2's partition sign-off, whose
@@ -244,19 +246,22 @@ output drives 10 fF, and every minimum delay is 0. The hand-off timing of
 ====================================  ================  ==============  =====================  =====================
 Ports                                 Clock             Budget          Setup slack, SS (ps)   Hold slack, FF (ps)
 ====================================  ================  ==============  =====================  =====================
-``lane_*_data``, ``lane_*_valid``     own lane clock    input 1.0 ns    *[release run]*        *[release run]*
-``out<k>_data``, ``_valid``,          ``core_clk``      output 0.5 ns   *[release run]*        *[release run]*
+``lane_*_data``, ``lane_*_valid``     own lane clock    input 1.0 ns    +1,076.3               +21.8
+``out<k>_data``, ``_valid``,          ``core_clk``      output 0.5 ns   +71.1                  +67.1
 ``_start``
-``crossing_marker``                   ``core_clk``      input 0.45 ns   *[release run]*        *[release run]*
-``ring_in``, ``ring_in_valid``        ``ring_clk``      input 5 ns      *[release run]*        *[release run]*
-``ring_out``, ``ring_out_valid``      ``ring_clk``      output 5 ns     *[release run]*        *[release run]*
-``scan_in``, ``scan_out``             chain's clock     40% of the      *[release run]*        *[release run]*
-                                                        period
+``crossing_marker``                   ``core_clk``      input 0.45 ns   +265.7                 +55.8
+``ring_in``, ``ring_in_valid``        ``ring_clk``      input 5 ns      +4,513.3               +39.5
+``ring_out``, ``ring_out_valid``      ``ring_clk``      output 5 ns     +4,404.6               +53.0
+``scan_in``, ``scan_out``             chain's clock     40% of the      +5,189.9 in, +4,989.8  +10.7 in, +73.4 out
+                                                        period          out (shift)            (shift)
 ====================================  ================  ==============  =====================  =====================
 
-Sign-off of run E7 found the worst setup slack of the top at SS at a
-``scan_out`` port, +11.5 ps in func mode, and +70.9 ps over
-register-to-register paths. Hold at FF was +2.4 ps.
+The figures are the project's timing in ``make handoff`` on run C13, in func
+mode except for the scan ports.
+
+Sign-off of run C13 found the worst setup slack of the top at SS +45.8 ps
+in func mode and +298.3 ps in shift mode, and hold at FF +7.2 ps (run E7:
++11.5 ps at a ``scan_out`` port, +2.4 ps).
 
 5.2 Partition budgets
 ---------------------
@@ -298,14 +303,14 @@ the levels, since their drops add: 1.0% of the supply inside a partition and
 1.5% in the top, 2.5% in all. The analysis assumes 4 mW for each lookup SRAM
 (256x128) and 2.5 mW for each bank (128x64) at 1.0 GHz, 52 mW for the 16,
 as the specification sets for the IR analysis. The measured figures are
-listed below, from sign-off of runs P14 and E7.
+listed below, from sign-off of run C13.
 
 =====================  ===============  ===================  =====================================
 Level                  Limit            Static drop          Power on the sustained workload
 =====================  ===============  ===================  =====================================
-Partition (P14)        1.0%             0.40%                3.726 mW
-Top (E7)               1.5%             1.21% VDD,           163.8 mW, each partition counted at
-                                        1.23% VSS            3.726 mW, the SRAMs at their assumed
+Partition (C13)        1.0%             0.40%                3.726 mW
+Top (C13)              1.5%             1.21% VDD,           164.0 mW, each partition counted at
+                                        1.17% VSS            3.726 mW, the SRAMs at their assumed
                                                              52 mW
 =====================  ===============  ===================  =====================================
 
@@ -317,9 +322,11 @@ simulation without cell delays, so they are estimates.
 
 The top was built and signed off on the partition's timing models, not flat.
 The project's own flat timing reads the top with its eight partitions'
-netlists and parasitics and holds every path to the same limits. On runs P14
-and E7 it met every path: setup +26.6 ps at SS and hold +2.4 ps at FF within
-a clock domain, and +5.3 ps of hold from a partition to an SRAM data pin.
+netlists and parasitics and holds every path to the same limits. On run
+C13 it met every path: setup +6.6 ps at SS (the port ``scan_in[22]`` to a
+partition's scan input, func mode) and hold +5.9 ps at FF (inside a
+partition) within a clock domain, and +8.9 ps of hold from a partition to
+an SRAM data pin.
 
 Each Liberty view is written in a session with that corner alone, from
 constraints without input drivers or output loads, so that the integrator's
@@ -362,8 +369,9 @@ estimates, and hold across the boundary is judged by flat timing.
 The Gray-bus report times the top flat in the same way at SS and FF. The
 limits are 700 ps from the launch register's clock pin to the first
 synchronizer stage and 150 ps of arrival spread for every bus. The figures
-of the release run are *[release run: worst delay and spread at SS and FF,
-``make gray-bus``]*. On the partition alone (run P14) the worst bus read
+of run C13 (``make gray-bus``, ``runs/excerpts/gray_bus_c13.txt``) are
+124.8 ps and 58.9 ps at SS and 64.2 ps and 33.9 ps at FF, all 32 buses met.
+On the partition alone (run P14) the worst bus read
 124.8 ps and 58.9 ps at SS and 64.2 ps and 33.9 ps at FF, and the flat
 report on the test databases of run C2 gave the same worst figures for
 every one of the 16 lanes.
@@ -386,8 +394,8 @@ Chains      Path                            Clock                 Flops
 16 to 31    ``16 + 2p`` and ``17 + 2p``     ``core_clk``          737 each (runs P14 and C2)
             through partition ``p``'s
             core
-32, 33      top core                        ``core_clk``          *[release run]*
-34          ring                            ``ring_clk``          *[release run]*
+32, 33      top core                        ``core_clk``          2,776 each (run C13)
+34          ring                            ``ring_clk``          81 (run C13)
 ==========  ==============================  ====================  ===========================
 
 Every chain starts at ``scan_in[n]`` and ends at ``scan_out[n]`` on the west
@@ -417,9 +425,10 @@ The figures above hold within the limits below.
   which rest on the assumed SRAM power of section 6.
 * Sign-off's DRC drew 200 of the top's 1,000 windows of 10 um and 36 of the
   partition's 50 (runs E7 and P14). The rest are drawn by ``make
-  drc-coverage``, which runs the same check with further seeds. Its result
-  on the release run is *[release run: windows drawn, markers outside the
-  stock classes]*.
+  drc-coverage``, which runs the same check with further seeds. It drew
+  all 50 of the partition's windows (run C11, whose partition equals
+  C13's), with stock markers only; at the top it has not been run beyond
+  sign-off's 200 windows.
 * The kit has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
   every cell pin and holds each cell's layout to its library's, with no
   device extracted. At the top the partition is traced to its pins and not

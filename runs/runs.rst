@@ -121,6 +121,13 @@ C12     both       make signoff at 1fbc7de;        +47.0      not run    -16.9 (
                    --release PASS; top stopped                                                     stopped)
                    in detailed route, not
                    converging
+C13     both       make signoff at 7981476, top    +45.8      0          +7.2 (FF)    0            0 router   586,705 um    ``c13_signoff.rst``
+                   routed again from global route  (signoff)             (signoff)                             wire
+                   at 168bd29 (trees' nets routed
+                   first); partition SIGNOFF PASS
+                   and --release PASS; flat skew
+                   89.0 ps; top sign-off again at
+                   efeffb1
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -7,139 +7,126 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Partition after routing](runs/ttb_pair_routed.png)
+![Top after routing, run C13](runs/ttb_top_routed.png)
 
-The run of record is C12 (`runs/c12_signoff.rst`): one
-`make -j2 signoff SIGNOFF_FLAGS=--record` from an empty build folder at
-commit `1fbc7de`, started at 17:41 UTC on this machine. Its partition gave
-SIGNOFF PASS, also with `--release`, with every stage checksum equal to
-runs P14, C8 and C11. Its top's detailed route stopped converging (2,470
-violations after 19 passes) and the run was stopped there, so **the top
-is not signed off on the current flow**. The
-last top run to end, C8 at commit `ab657ad`, gave SIGNOFF FAIL on one
-check, `faults`, because the project's flat timing missed the core clock's
-whole-chip skew (118.7 ps against 100 ps at SS); its 29 other checks
-passed. The cause of that miss has been found (run C9), and the fix that
-C12 carries changes how long the top takes to route. The earlier runs of
-record, P14 and E7, both gave SIGNOFF PASS on an older flow. The open
-items are listed below.
-
-![Top after routing](runs/ttb_top_routed.png)
+The run of record is C13 (`runs/c13_signoff.rst`): one
+`make -j2 signoff SIGNOFF_FLAGS=--record` from an empty build folder,
+started at 21:44 UTC at commit `7981476`, whose top was routed again from
+its global route at commit `168bd29` after a fault in a new hook was found
+and fixed in the run (the partition and the top up to the tree were kept,
+their stage checksums unchanged). Its partition gave SIGNOFF PASS, also
+with `--release`, with every stage checksum equal to runs P14, C8 and C12.
+Its top met every check but one, `faults`, which failed only because
+`signoff/pending` still listed the flat-timing skew miss of run C8 and
+nothing failed under it any more: with the register trees' nets routed
+first, the core clock's whole-chip skew is 89.0 ps against 100 ps. With
+the row removed (commit `efeffb1`), a second sign-off of the same top gave
+SIGNOFF PASS (30 checks passed, faults 6 of 6), and every own check
+passed (flat timing, Gray buses, targets, scan shift of both levels, top
+LVS, four-state reset, model check, gated clocks). **Both levels are
+signed off on run C13.** The open items are listed below.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Partition figures come from the run of record C12 at commit `1fbc7de`.
-The top has no finished run on that commit (see the open items), so its
-figures come from run C8 (commit `ab657ad`, the last top run to end, not
-signed off) and from run E7, the top's last SIGNOFF PASS, on an older
-flow.
+Figures come from the run of record C13 (`runs/c13_signoff.rst`: the
+make at commits `7981476` and `168bd29`, the top's second sign-off at
+`efeffb1`) unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` |
-| Release to last bank write | 30 cycles or fewer | 29 | bench `+test=workload` (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` |
-| Bench, coverage | every run, 90% lines and branches | 7 of 7 runs, 99.75% lines, 99.19% branches | `signoff run signoff/ttb_top.toml --record`, run E7; the same on the current bench, run B6 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same runs |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | sign-off and `--release` of run C12 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record` at `1fbc7de`, run C12 (`runs/c12_signoff.rst`); `signoff run signoff/ttb_pair.toml --release` on C12 |
-| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C12 (every stage equal to P14) |
-| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | sign-off of run C12 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C13 |
+| Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C13 |
+| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.75% lines, 99.19% branches | top sign-off of C13 |
+| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | partition sign-off and `--release` of C13 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C13; `signoff run signoff/ttb_pair.toml --release` on C13 |
+| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C13 (every stage equal to P14 and C12) |
+| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | partition sign-off of C13 |
 | Partition hold, FF | 0 or more | +5.9 ps | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 230.6 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on runs P14 and E7 |
-| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on run C8 (`runs/excerpts/gray_bus_c8.txt`) |
-| Partition static IR drop | 1.0% | 0.40% | sign-off of run C12 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | sign-off of run C12; `make drc-coverage DRC_LEVEL=ttb_pair` on C11 (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
-| Partition utilization | 58% within 2 points | 59.5% routed | sign-off of run C12 |
-| SLVT share | 28% of cells or less | 0% (partition), 6.4% (top) | `make targets` on runs P14 and E7 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on runs P14 and E7 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on run E7 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions | `make scan-check` on P14, `make top-scan-check` on runs P14 and E7 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | **missed on the current flow**: 479.1 ps, 118.7 ps (SS, run C8; C9 118.9 ps); 449.3 ps, 95.5 ps on the older flow of E7 | `make flat-timing` on runs C8, C9 and E7 |
-| Boundary paths, flat | 0 or more | +26.6 ps setup (SS), +5.3 ps hold (FF, partition to SRAM data pin), func and shift | same run |
-| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +26.6 ps setup (SS), +2.4 ps hold (FF), func and shift | same run (`runs/excerpts/flat_timing.txt`) |
-| Top router violations | 0 | 0, global route without overflow; 0 after the ECO's routing | runs R11 and E7 |
-| Top sign-off | SIGNOFF PASS | **not signed off on the current flow**: SIGNOFF FAIL, 29 passed, `faults` failed on the flat skew (run C8); SIGNOFF PASS, 30 checks, on the older flow of run E7 | `signoff run signoff/ttb_top.toml --record` in `make signoff`, run C8 (`runs/c8_signoff.rst`); run E7 (`runs/excerpts/ttb_top_signoff.txt`) |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | same run |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 27,405 cells and 30,339 nets | `signoff run signoff/ttb_top.toml`, run E7; `make top-lvs` on E7 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files | `make -j2 handoff` on runs P14 and E7 |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.23% VSS | same run as DRC |
-| Top clock-pin slew, TT | 60 ps | pass, every register pin | same run |
-| Top setup, SS | 0 or more | +11.5 ps func (scan_out port), +70.9 ps func register paths, +294.2 ps shift | same run |
-| Top hold, FF | 0 or more | +2.4 ps | same run |
+| Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C13 |
+| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C13 (`runs/excerpts/gray_bus_c13.txt`) |
+| Partition static IR drop | 1.0% | 0.40% | partition sign-off of C13 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C13; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C13's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
+| Partition utilization | 58% within 2 points | 59.5% routed | partition sign-off of C13 |
+| SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.2% (top, 28,346 cells) | `make targets` on C13 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C13 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C13 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions (32 and 33 of 2,776 flops, 34 of 81) | `make scan-shift` and `make top-scan-check` on C13 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 444.3 ps, 89.0 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C13 |
+| Boundary paths, flat | 0 or more | +6.6 ps setup (SS, `scan_in[22]` to a partition's scan input, func), +8.9 ps hold (FF, partition to SRAM data pin) | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.6 ps setup (SS), +5.9 ps hold (FF, inside a partition), func and shift | same run |
+| Top router violations | 0 | 0 after 6 passes of the base route and 5 of the ECO's; global route without overflow | run C13 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6 (the make's own top sign-off: 29 passed, `faults` failed only on the stale row) | `signoff run signoff/ttb_top.toml --record` on C13's top at `efeffb1`; the make's own top sign-off failed `faults` on the stale pending row only |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | top sign-off of C13 |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 28,346 cells and 31,280 nets | top sign-off of C13; `make top-lvs` on C13 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offset, 0.25 ps) | `make -j3 handoff` on C13 |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C13 |
+| Top clock-pin slew, TT | 60 ps | 53.7 ps, every register pin | same run |
+| Top setup, SS | 0 or more | +45.8 ps func, +298.3 ps shift | same run |
+| Top hold, FF | 0 or more | +7.2 ps | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
 | Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
 | Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 19 of 20 | same run |
 
 ## Open items
 
-- **The top is not signed off on the current flow.** Run C8 missed the
-  core clock's whole-chip skew in flat timing, 118.7 ps against 100 ps,
-  so the top's `faults` check and `make flat-timing` failed; every path
-  met. Run C9 found the cause (`runs/c9_route_layers.rst`): 17 of the
-  register trees' nets between buffers were routed partly on M4 and M5,
-  with detours of up to 40 um; M6, their only horizontal layer, had the
-  highest use of any layer, and their leaves were the late ones. Holding signals to M2 to M5
-  in global routing put no tree net below M6 and the latest register
-  clock 44 ps earlier at global route (C9), and took the global-route
-  repair from setup -100.8 ps to +47.0 ps at SS (runs C11 and C12). The
-  detailed router then starts from 79,812 violations and clears them
-  slowly and then no more (2,470 after 19 passes in C12, against none
-  after seven on C8's flow), so C12 was stopped in its detailed route. Whether the routed top meets the skew is
-  not known. Routing the trees' nets first and holding their wires,
-  instead of restricting the signals, has not been tried. The miss is the
-  one row of `signoff/pending` (`ttb_top:faults:flat_slow_leaf`, with its
-  figure), under which sign-off of the top reads SIGNOFF OPEN at best,
-  which is not signed off.
-- The ECO's early-clock step gave 313 register pins a buffer each in C8;
-  it now gives a whole early leaf one buffer ahead of its leaf buffer
-  (37 leaves and 2 lone pins on C9's databases, before the guard of
-  commit `0ad43bb` against nets that also drive tree buffers), but no
-  routed run of the
-  current flow has been signed off with it.
-- Hand-off: on C9's databases `make handoff` wrote and read back all 18
-  views, and all eight timing sessions agreed: the ring ports' 2.2 ps of
-  C8 (1.90 ps on C9) is the offset between the reference registers that
-  the hand-off file and sign-off pick at FF, which the comparison now
-  measures and allows for that clock's ports only. It has not been run on
-  C12. No release has been tagged, and `doc/release_notes.rst` keeps its
-  blanks, since the top is not signed off.
+- The run of record is not one uninterrupted `make signoff`. Run C13's
+  top was routed again from its global route after a fault in the new
+  tree-routing hook was found and fixed during the run (commit
+  `168bd29`), and its top was signed off a second time outside the make,
+  after the pending row that no longer failed was removed (commit
+  `efeffb1`). The route stage's checksum stamp in that build was written
+  while the hooks were being edited, so a later `make` routes the top
+  again. A single run from an empty folder at the current commit has not
+  been made.
+- The top's `--release` has not been run on C13, so no release has been
+  tagged and `doc/release_notes.rst` keeps its blanks.
+- Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
+  global route routes the 128 clock nets between tree buffers alone,
+  holds their M6 and M7 tracks with routing obstructions while every net
+  is routed, and then gives the trees their first-pass guides. The
+  global-route repair works on the second pass's routes, on which some
+  tree nets still detour, since routes read back from a guide file gave
+  the estimates far too little wire; the post-route ECO times the routed
+  tree. The obstructions hold one track a net (two with the non-default
+  rule) in a GCell row, and the tracks they take from the capacity were
+  not measured against the tree's own demand. Pass 1 routes vertical runs
+  on M5 as well as M7 (18 of 128 nets have more than 5 um on M4 and M5,
+  none more than 1.5 times its half-perimeter).
+- Holding signals to M2 to M5 (runs C11 and C12) is gone: the global
+  router then counted M6 and M7 at over 1.5 times their capacity, and the
+  detailed router did not converge (`runs/c13_signoff.rst`, section 2).
 - DRC coverage: sign-off's DRC draws 200 of the top's 1,000 windows and
   36 of the partition's 50. `make drc-coverage` drew all 50 of the
   partition's over seven draws, with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`, run C11, whose partition
-  equals C12's at every stage). At the top it has not been run beyond
+  equals C13's at every stage). At the top it has not been run beyond
   sign-off's own draw: one draw takes most of a top sign-off run, and
   every window would need some 30 draws.
-- Neither level has been run with `--release` on C12. The partition's
-  `--release` passed on run C8, whose partition equals C12's at every
-  stage; the top's has never been run on the current flow.
-- Signal layers at the top: global routing keeps signals on M2 to M5 so
-  that the register trees' nets between buffers find room on M6 and M7
-  (run C9). The router's overflow iterations still give 3,096 signal nets
-  guides on M6 and M7 (run C11), so those layers are not kept free of
-  signals, and detailed routing takes M2 to M7 again.
-- Hold margins are thin: +5.9 ps at FF in the partition (C12), +5.5 ps
-  at FF in the top's sign-off of C8, and in C8's flat timing +5.5 ps
-  over the whole chip and +8.0 ps from a partition to the top. The partition's Liberty view reads
-  hold from a partition about 9 ps more than flat timing at FF, because
-  the model has one clock-to-output arc, from the late path (run V1,
+- Hold margins are thin: +5.9 ps at FF in the partition, +7.2 ps at FF in
+  the top's sign-off, and in flat timing +5.9 ps over the whole chip
+  (inside a partition) and +8.9 ps from a partition to an SRAM data pin
+  (C13). The partition's Liberty view reads hold from a partition about
+  9 ps more than flat timing at FF, because the model has one
+  clock-to-output arc, from the late path (run V1,
   `runs/v1_partition_view.rst`). The post-route ECO keeps a 22 ps margin
   for those endpoints, and hold across the boundary is judged by flat
-  timing.
+  timing. Whole-chip setup in flat timing is +6.6 ps at SS, on the path
+  from the port `scan_in[22]` to a partition's scan input in func mode.
 - Repeatability: the partition gives equal databases at every stage on
-  runs P14, C3, C8, C9, C11 and C12, at 6 and 12 threads. The top gave
-  equal databases through global placement on C3, C8 and C9, through the
-  tree step on C9 and C12 (`b2e29894`), and C9's
-  global-route repair and ECO clock balance repeated C8's figures
-  exactly; C11's global route was repeated exactly in a second session.
-  Two clean runs with equal checksums at every stage of the top have not
-  been compared.
-- The post-route ECO routes every signal net again (about 30 min). An ECO
-  that keeps the wires of the nets it does not change routed 777 nets on
-  run C2 with no violation but missed hold at FF by 3.4 ps and is not in
-  the flow (commit `3027dc4`, run E9, `runs/e9_incremental_eco.rst`).
+  runs P14, C3, C8, C9, C11, C12 and C13, at 6 and 12 threads. The top
+  gave equal databases through global placement on C3, C8, C9 and C13,
+  and through the tree step on C9, C12 and C13 (`b2e29894`); C13's
+  global route before repair repeated C8's figures exactly. Two clean
+  runs with equal checksums at every stage of the top have not been
+  compared.
+- The post-route ECO routes every signal net again (about 25 min in
+  C13). An ECO that keeps the wires of the nets it does not change routed
+  777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
+  and is not in the flow (commit `3027dc4`, run E9,
+  `runs/e9_incremental_eco.rst`).
 - Two mutants of the top's draw survive the bench (29 of 30 and 19 of 20
   caught, above the bars), and one of the partition's. Survivor 12 of the
   top and survivor 10 of the partition feed one elastic-buffer entry's
@@ -183,8 +170,8 @@ flow.
 - In shift mode OpenSTA with the kit's Liberty views leaves the gated
   buffer entries unclocked, so the hand-off timing compares shift mode
   without them (`doc/integration.rst`, section 10).
-- CI aims at 20 min: `.ci/run` passed in 652 s (10.9 min) on CI at the
-  landing of commit `bd93266`. On this machine, beside a 12-thread flow
+- CI aims at 20 min: `.ci/run` passed in 759 s (12.7 min) on CI at the
+  landing of commit `4e7de4c`. On this machine, beside a 12-thread flow
   run, it had taken 25.1 and 29.1 min (runs I2 and I3,
   `runs/i01_ci_time.rst`).
 
