@@ -173,4 +173,10 @@ project's timing within 2 ps and the reference offsets (core clock
 0.25 ps at FF). The top's worst figures there: func setup +45.81 ps
 (hand-off views +46.47 ps) at SS, hold +7.20 ps at FF in both.
 
+``make drc-coverage DRC_LEVEL=ttb_top DRC_MINUTES=25`` on C13 stopped
+before its first further draw: ``scripts/drc_coverage.py`` located 199
+windows for sign-off's 200, because it put two window files in grid cell
+471 (the cell holding most of a file's shape centres). The check fails
+on that, as it should; the locator has not been fixed.
+
 .. image:: c13_top_routed.png

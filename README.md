@@ -80,7 +80,8 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   `efeffb1`). The route stage's checksum stamp in that build was written
   while the hooks were being edited, so a later `make` routes the top
   again. A single run from an empty folder at the current commit has not
-  been made.
+  been made. `signoff/pending` is gone: nothing is listed as a known
+  miss.
 - The top's `--release` has not been run on C13, so no release has been
   tagged and `doc/release_notes.rst` keeps its blanks.
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
@@ -103,8 +104,12 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   partition's over seven draws, with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`, run C11, whose partition
   equals C13's at every stage). At the top it has not been run beyond
-  sign-off's own draw: one draw takes most of a top sign-off run, and
-  every window would need some 30 draws.
+  sign-off's own draw: on C13 `make drc-coverage DRC_LEVEL=ttb_top`
+  stopped before drawing, since its locator put two of sign-off's 200
+  window files in the same 10 um grid cell (471) and so counted 199
+  windows against the check's 200. The locator takes the cell that holds
+  most of a window file's shape centres, which a window crossed by long
+  wires can mislead; it has not been fixed.
 - Hold margins are thin: +5.9 ps at FF in the partition, +7.2 ps at FF in
   the top's sign-off, and in flat timing +5.9 ps over the whole chip
   (inside a partition) and +8.9 ps from a partition to an SRAM data pin
@@ -268,6 +273,6 @@ same control values from each.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and pending items |
+| `signoff/` | sign-off configurations and locked limits (and `pending`, when a known miss is listed) |
 | `doc/` | specification, interface, plan review, integration notes and release notes |
 | `runs/` | run table, run records, layout pictures |
