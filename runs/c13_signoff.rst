@@ -176,7 +176,12 @@ project's timing within 2 ps and the reference offsets (core clock
 ``make drc-coverage DRC_LEVEL=ttb_top DRC_MINUTES=25`` on C13 stopped
 before its first further draw: ``scripts/drc_coverage.py`` located 199
 windows for sign-off's 200, because it put two window files in grid cell
-471 (the cell holding most of a file's shape centres). The check fails
-on that, as it should; the locator has not been fixed.
+471 (the cell holding most of a file's shape centres): ``window29.gds``
+and ``window158.gds``. A trial locator that takes the cell touched by the
+most shapes' boxes gave the same on the top and equalled the old one on
+C11's 36 partition windows; ``window158.gds`` holds 6,371 shapes, 4,541
+touching cell 471 and 1,221 cell 472, so in a sparse window the whole
+cells and abstracts that reach into it outweigh its own shapes. The check
+fails on that, as it should; the locator has not been fixed.
 
 .. image:: c13_top_routed.png

@@ -108,8 +108,12 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   stopped before drawing, since its locator put two of sign-off's 200
   window files in the same 10 um grid cell (471) and so counted 199
   windows against the check's 200. The locator takes the cell that holds
-  most of a window file's shape centres, which a window crossed by long
-  wires can mislead; it has not been fixed.
+  most of a window file's shape centres. A trial that took the cell
+  touched by the most shapes' boxes gave the same pair: the second file
+  (`window158.gds`) holds 6,371 shapes, of which 4,541 touch cell 471 and
+  1,221 cell 472, so in a sparse window the whole cells and abstracts that
+  reach into it outweigh its own shapes. The window's place cannot be read
+  back from its file alone, and the locator has not been fixed.
 - Hold margins are thin: +5.9 ps at FF in the partition, +7.2 ps at FF in
   the top's sign-off, and in flat timing +5.9 ps over the whole chip
   (inside a partition) and +8.9 ps from a partition to an SRAM data pin
