@@ -13,11 +13,14 @@ Foyer-TTB Release Notes
 1.1 Contents
 ------------
 
-Release 1.0 is the first hand-off of Foyer-TTB to chip integration. It is
-built from commit *[release run: commit]* by one ``make -j2 signoff`` from a
-clean checkout, run *[release run: name]*, and its views are written from
-that run's databases by ``make handoff``. The release contains the items
-listed below.
+Release 1.0 is the first hand-off of Foyer-TTB to chip integration. Its
+release run is C13 (``runs/c13_signoff.rst``): ``make -j2 signoff`` from an
+empty build folder, started at commit ``7981476``, whose top was routed
+again from its global route at commit ``168bd29`` after a fault in a new
+hook was found and fixed during the run, and whose top was signed off a
+second time at commit ``efeffb1`` once the pending row that no longer
+failed was removed. Its views are written from that run's databases by
+``make handoff``. The release contains the items listed below.
 
 ==================================  ==================================================
 Item                                Where
@@ -44,19 +47,23 @@ specification's limits.
 ==================================  ==============  ====================================
 Target                              Limit           Release run
 ==================================  ==============  ====================================
-Partition sign-off                  SIGNOFF PASS    *[release run]*
-Top sign-off                        SIGNOFF PASS    *[release run]*
-Project's own checks                pass            *[release run]*
-Setup, SS, func (partition, top)    0 ps or more    *[release run]*
-Hold, FF (partition, top)           0 ps or more    *[release run]*
-``core_clk`` insertion, skew, SS    590 ps, 100 ps  *[release run]*
-Lane clock insertion, skew, SS      350 ps, 80 ps   *[release run]*
-Gray buses, delay and spread,       700 ps, 150 ps  *[release run]*
-SS and FF, all 16 lanes
-Static IR drop (partition, top)     1.0%, 1.5%      *[release run]*
-DRC windows drawn at the top        1,000           *[release run]*
-Hand-off views read back            every view      *[release run]*
-Hand-off timing against sign-off    within 2 ps     *[release run]*
+Partition sign-off                  SIGNOFF PASS    SIGNOFF PASS, 28 checks; with
+                                                    ``--release`` 29 checks
+Top sign-off                        SIGNOFF PASS    SIGNOFF PASS, 30 checks; with
+                                                    ``--release`` 31 checks,
+                                                    record 19 of 19
+Project's own checks                pass            pass, all nine
+Setup, SS, func (partition, top)    0 ps or more    +37.4 ps, +45.8 ps
+Hold, FF (partition, top)           0 ps or more    +5.9 ps, +7.2 ps
+``core_clk`` insertion, skew, SS    590 ps, 100 ps  444.3 ps, 89.0 ps (flat)
+Lane clock insertion, skew, SS      350 ps, 80 ps   230.5 ps, 46.2 ps (flat)
+Gray buses, delay and spread,       700 ps, 150 ps  124.8 ps, 58.9 ps (SS);
+SS and FF, all 16 lanes                             64.2 ps, 33.9 ps (FF)
+Static IR drop (partition, top)     1.0%, 1.5%      0.40%, 1.21%
+DRC windows drawn at the top        1,000           200 (sign-off's draw)
+Hand-off views read back            every view      18 of 18
+Hand-off timing against sign-off    within 2 ps     8 of 8 sessions, within 2 ps
+                                                    and the reference offsets
 ==================================  ==============  ====================================
 
 2 Limits
@@ -81,22 +88,32 @@ integration notes state in full.
 
 The items below are known and not fixed in this release.
 
-* Hold margins are thin: *[release run: top hold at FF]* in the top's own
-  timing and *[release run: flat hold, partition to SRAM]* in flat timing.
-  Paths launched in a partition read about 14 ps less hold flat than
-  through the partition's view (run E7), which the post-route ECO covers
-  with a larger margin rather than by reading flat timing.
-* Mutants that survive the bench: *[release run: survivors of both draws]*.
-  On the runs before it, survivor 12 of the top's draw and survivor 10 of
-  the partition's stored the same word half a lane cycle early and showed
-  at no port, survivor 104 needed a reset shorter than the specification
-  allows, survivor 19 changed only status bits 6 and 7, and survivor 90 left
-  one bank write that a later crossing overwrote before any frame read it.
-* Bits 6 and 7 of the partition status word (buffer overflow) reach the top
-  but no top port. The overflow stays visible in each partition's
-  ``lane_state`` register.
-* The exact outcome of a lane reset with a full buffer is tested on one
-  lane's buffer only. Around the other lanes' resets the bench accepts any
-  outcome.
-* *[release run: every check of the release run that failed or is listed in
-  signoff/pending, with its figure and cause]*
+* The release run is not one uninterrupted ``make signoff`` (section
+  1.1), and two clean runs with equal checksums at every stage of the top
+  have not been compared.
+* Hold margins are thin: +7.2 ps at FF in the top's own timing, +5.9 ps
+  over the whole chip (inside a partition) and +8.9 ps from a partition
+  to an SRAM data pin in flat timing. The partition's view reads hold from
+  a partition about 9 ps more than flat timing at FF (run V1), which the
+  post-route ECO covers with a larger margin rather than by reading flat
+  timing. Whole-chip setup in flat timing is +6.6 ps at SS, from the port
+  ``scan_in[22]`` to a partition's scan input in func mode.
+* Mutants that survive the bench: survivors 12 and 104 of the top's draw
+  (29 of 30 and 19 of 20 caught) and, at a release, survivors 10, 19 and
+  90 of the partition's. Survivors 12 and 10 store the same word half a
+  lane cycle early and show at no port (``make gate-clock`` catches them),
+  survivor 104 needs a reset shorter than the specification allows, and 19
+  and 90 are caught by the partition's own bench, which a release does not
+  count.
+* Bits 2, 5, 6 and 7 of the partition status word (lock at the release and
+  buffer overflow) reach no top port; the user reads them in each
+  partition's ``lane_state`` register.
+* The bench checks the exact outcome of every lane reset, but each reset
+  lane runs a quarter cycle off the core edges, so phases at which a
+  synchronizer decides by a hair are not tested for an exact outcome.
+* Sign-off's DRC drew 200 of the top's 1,000 windows; ``make
+  drc-coverage`` has drawn all 50 of the partition's but stopped at the
+  top, whose window locator placed two of sign-off's 200 windows in one
+  grid cell.
+* No check of the release run failed, and ``signoff/pending`` lists
+  nothing.

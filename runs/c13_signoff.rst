@@ -143,6 +143,10 @@ rebuilt, record. Its figures equal those of the make's run above, and
 with an error, since its status file holds the first top sign-off's
 fail.
 
+``signoff run signoff/ttb_top.toml --release -j 4`` on the same results
+at ``efeffb1``, 01:04 to 02:00: SIGNOFF PASS, 31 passed, record 19 of 19,
+faults 6 of 6, DRC on 200 windows again.
+
 7 Stage times and checksums
 ===========================
 

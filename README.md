@@ -24,7 +24,10 @@ the row removed (commit `efeffb1`), a second sign-off of the same top gave
 SIGNOFF PASS (30 checks passed, faults 6 of 6), and every own check
 passed (flat timing, Gray buses, targets, scan shift of both levels, top
 LVS, four-state reset, model check, gated clocks). **Both levels are
-signed off on run C13.** The open items are listed below.
+signed off on run C13.** `signoff run --release` passed at both levels
+on C13's results (partition 29 checks, top 31 checks, record 19 of 19 at
+each), and release 1.0 is the annotated tag `v1.0`
+(`doc/release_notes.rst`). The open items are listed below.
 
 ## Targets and results
 
@@ -58,7 +61,7 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
 | Boundary paths, flat | 0 or more | +6.6 ps setup (SS, `scan_in[22]` to a partition's scan input, func), +8.9 ps hold (FF, partition to SRAM data pin) | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.6 ps setup (SS), +5.9 ps hold (FF, inside a partition), func and shift | same run |
 | Top router violations | 0 | 0 after 6 passes of the base route and 5 of the ECO's; global route without overflow | run C13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6 (the make's own top sign-off: 29 passed, `faults` failed only on the stale row) | `signoff run signoff/ttb_top.toml --record` on C13's top at `efeffb1`; the make's own top sign-off failed `faults` on the stale pending row only |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 (the make's own top sign-off: 29 passed, `faults` failed only on the stale row) | `signoff run signoff/ttb_top.toml --record` and `--release` on C13's top at `efeffb1` |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | top sign-off of C13 |
 | Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 28,346 cells and 31,280 nets | top sign-off of C13; `make top-lvs` on C13 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offset, 0.25 ps) | `make -j3 handoff` on C13 |
@@ -82,8 +85,6 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   again. A single run from an empty folder at the current commit has not
   been made. `signoff/pending` is gone: nothing is listed as a known
   miss.
-- The top's `--release` has not been run on C13, so no release has been
-  tagged and `doc/release_notes.rst` keeps its blanks.
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
