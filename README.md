@@ -26,8 +26,8 @@ passed (flat timing, Gray buses, targets, scan shift of both levels, top
 LVS, four-state reset, model check, gated clocks). **Both levels are
 signed off on run C13.** `signoff run --release` passed at both levels
 on C13's results (partition 29 checks, top 31 checks, record 19 of 19 at
-each), and release 1.0 is the annotated tag `v1.0`
-(`doc/release_notes.rst`). The open items are listed below.
+each), and release 1.0 is the annotated tag `v1.0` on the release
+commit `7eadeb4` (`doc/release_notes.rst`). The open items are listed below.
 
 ## Targets and results
 
