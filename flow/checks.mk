@@ -172,7 +172,7 @@ drc-coverage:
 	    $(DRC_PYTHON) scripts/drc_coverage.py --level $(DRC_LEVEL) $$draws > $(DRC_REPORT); \
 	    status=$$?; \
 	    for draw in $$draws; do \
-	        case $$draw in build/signoff/*) ;; *) [ -f $$draw/windows.txt ] && rm -f $$draw/drc/window*.gds ;; esac; \
+	        case $$draw in build/signoff/*) ;; *) [ -f $$draw/windows_located.txt ] && rm -f $$draw/drc/window*.gds ;; esac; \
 	    done; \
 	    [ $$status -eq 3 ] || [ $$status -eq 4 ] || break; \
 	    if [ $$seed = last ]; then \

@@ -19,46 +19,109 @@ COMPLETE, FAILED, UNDRAWN, UNDRAWN_FAILED = 0, 1, 3, 4
 
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 WINDOW_SIZE_UM = 10.0
+# A window's file holds, whole, every shape that reaches to within about
+# 0.6 um of the window (seen on runs C11 to C13 at both levels), so long
+# wires and cells on its edges reach past it, and a few small cells lie
+# further off. The window is the grid cell that holds all but a few of the
+# shapes within REACH_UM of it, where no other cell holds nearly as many.
+REACH_UM = 1.0
+WINNER_SHARE = 0.99
+RUNNER_UP_SHARE = 0.95
+
+
+def locate_window(path):
+    """Grid cell of one window file, its number of columns and rows, and the die."""
+    import klayout.db as db
+    import numpy
+
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    die = top.dbbox()
+    boxes = []
+    for layer in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            boxes.append((box.left, box.right, box.bottom, box.top))
+            shapes.next()
+    boxes = numpy.array(boxes, dtype=float).reshape(-1, 4) * layout.dbu
+    # The die's outline spans every cell and tells nothing
+    outline = ((boxes[:, 0] <= die.left) & (boxes[:, 1] >= die.right)
+               & (boxes[:, 2] <= die.bottom) & (boxes[:, 3] >= die.top))
+    boxes = boxes[~outline]
+    if len(boxes) == 0:
+        raise ValueError(f"{path} holds no shape but the die's outline")
+
+    columns = math.ceil(die.width() / WINDOW_SIZE_UM)
+    rows = math.ceil(die.height() / WINDOW_SIZE_UM)
+    xs = die.left + numpy.arange(columns + 1) * die.width() / columns
+    ys = die.bottom + numpy.arange(rows + 1) * die.height() / rows
+    near_x = (boxes[None, :, 0] <= xs[1:, None] + REACH_UM) & (boxes[None, :, 1] >= xs[:-1, None] - REACH_UM)
+    near_y = (boxes[None, :, 2] <= ys[1:, None] + REACH_UM) & (boxes[None, :, 3] >= ys[:-1, None] - REACH_UM)
+    # A cell holds no more shapes than its column or its row does, so the
+    # three best of each contain the best two cells.
+    best_columns = numpy.argsort(-near_x.sum(axis=1), kind="stable")[:3]
+    best_rows = numpy.argsort(-near_y.sum(axis=1), kind="stable")[:3]
+    shares = sorted(((float((near_x[column] & near_y[row]).sum()) / len(boxes), int(row * columns + column))
+                     for column in best_columns for row in best_rows), reverse=True)
+    (share, cell), (runner_up, other) = shares[0], shares[1]
+    if share < WINNER_SHARE or runner_up > RUNNER_UP_SHARE:
+        raise ValueError(f"{path}: no single grid cell holds its shapes (cell {cell} {share:.1%}, "
+                         f"cell {other} {runner_up:.1%} within {REACH_UM} um)")
+    return cell, columns, rows, (die.width(), die.height())
 
 
 def locate_windows(drc_folder):
-    """Grid cell of each window GDS that the check drew, and the die size.
-
-    A window's file holds every shape that touches the window, whole, so
-    long wires reach far past it. The cell that holds most of the shapes'
-    centres is the window, and it must hold at least half of them.
-    """
-    import klayout.db as db
-
+    """Grid cell of each window file that the check drew, and the die size."""
     windows = []
     die = None
     for path in sorted(drc_folder.glob("window*.gds"), key=lambda path: int(path.stem[6:])):
-        layout = db.Layout()
-        layout.read(str(path))
-        top = layout.top_cell()
-        box = top.dbbox()
-        if die is None:
-            die = (box.width(), box.height())
-        columns = math.ceil(die[0] / WINDOW_SIZE_UM)
-        rows = math.ceil(die[1] / WINDOW_SIZE_UM)
-        width, height = die[0] / columns, die[1] / rows
-
-        centres = Counter()
-        for layer in layout.layer_indexes():
-            shapes = top.begin_shapes_rec(layer)
-            while not shapes.at_end():
-                centre = shapes.shape().bbox().transformed(shapes.trans()).center()
-                x, y = centre.x * layout.dbu, centre.y * layout.dbu
-                if 0 <= x < die[0] and 0 <= y < die[1]:
-                    centres[(int(x // width), int(y // height))] += 1
-                shapes.next()
-        if not centres:
-            raise ValueError(f"{path} holds no shape inside the die")
-        (column, row), count = centres.most_common(1)[0]
-        if count < 0.5 * sum(centres.values()):
-            raise ValueError(f"{path}: no grid cell holds half of its shapes")
-        windows.append(row * columns + column)
+        cell, _, _, size = locate_window(path)
+        if die is not None and size != die:
+            raise ValueError(f"{path}: a die of {size}, the other windows {die}")
+        die = size
+        windows.append(cell)
+    if die is None:
+        raise ValueError(f"{drc_folder} holds no window file")
     return windows, die
+
+
+def self_test():
+    """The locator finds a window among outliers and rejects a window split over two cells."""
+    import tempfile
+    import klayout.db as db
+
+    def write(folder, name, groups):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("ttb_top")
+        top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 30, 20))
+        metal = layout.layer(20, 0)
+        for (x0, y0, x1, y1), count in groups:
+            for k in range(count):
+                x = x0 + (x1 - x0) * k / count
+                y = y0 + (y1 - y0) * ((7 * k) % count) / count
+                top.shapes(metal).insert(db.DBox(x, y, x + 0.1, y + 0.02))
+        layout.write(str(Path(folder) / name))
+
+    with tempfile.TemporaryDirectory() as folder:
+        # Cell 1 of a 3 x 2 grid: its shapes, cells on its edges within the
+        # halo, a wire across the die, two outliers
+        write(folder, "window0.gds", [((9.5, 0.0, 20.5, 10.0), 400), ((0.5, 2.0, 28.0, 2.1), 1),
+                                      ((25.0, 15.0, 25.2, 15.2), 2)])
+        windows, _ = locate_windows(Path(folder))
+        if windows != [1]:
+            print(f"drc_coverage: self-test located the window in cell {windows}, not 1")
+            return False
+    with tempfile.TemporaryDirectory() as folder:
+        write(folder, "window0.gds", [((0.5, 0.5, 9.0, 9.0), 200), ((20.5, 10.5, 29.0, 19.0), 200)])
+        try:
+            windows, _ = locate_windows(Path(folder))
+        except ValueError:
+            return True
+        print(f"drc_coverage: self-test located a window split over two cells in cell {windows}")
+        return False
 
 
 def read_draw(folder):
@@ -78,7 +141,9 @@ def read_draw(folder):
 
     # Windows are located once and kept beside the run, so that the large
     # window files can be removed after it.
-    record = folder / "windows.txt"
+    # (windows.txt held the records of an earlier locator, which put two of
+    # run C13's top windows in one cell, and is not read.)
+    record = folder / "windows_located.txt"
     if record.exists():
         windows = [int(word) for word in record.read_text().split()]
     else:
@@ -113,6 +178,10 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("draws", nargs="*", help="sign-off output folders, one a draw")
     arguments = parser.parse_args()
+
+    # The locator is seen to reject a bad window before it locates any
+    if not self_test():
+        return FAILED
 
     draws = {}
     for folder in arguments.draws:
