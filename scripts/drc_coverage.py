@@ -21,12 +21,17 @@ NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 WINDOW_SIZE_UM = 10.0
 # A window's file holds, whole, every shape that reaches to within about
 # 0.6 um of the window (seen on runs C11 to C13 at both levels), so long
-# wires and cells on its edges reach past it, and a few small cells lie
-# further off. The window is the grid cell that holds all but a few of the
-# shapes within REACH_UM of it, where no other cell holds nearly as many.
+# wires and cells on its edges reach past it; a few small cells lie further
+# off (one tap cell, 64 shapes, in some of C13's top windows). The window
+# is the grid cell that leaves out the fewest shapes within REACH_UM of it,
+# and the next best must leave out several times as many: on C11's and
+# C13's 436 windows the runner-up left out at least 7 times as many and
+# 411 more.
 REACH_UM = 1.0
-WINNER_SHARE = 0.99
-RUNNER_UP_SHARE = 0.95
+OUTLIERS = 0.01        # share of a window's shapes the winner may leave out, or
+OUTLIER_SHAPES = 200   # this many, whichever is more
+RUNNER_UP_RATIO = 4.0  # the runner-up leaves out this many times the winner's (+1)
+RUNNER_UP_EXTRA = 100  # and at least this many shapes more
 
 
 def locate_window(path):
@@ -59,16 +64,15 @@ def locate_window(path):
     ys = die.bottom + numpy.arange(rows + 1) * die.height() / rows
     near_x = (boxes[None, :, 0] <= xs[1:, None] + REACH_UM) & (boxes[None, :, 1] >= xs[:-1, None] - REACH_UM)
     near_y = (boxes[None, :, 2] <= ys[1:, None] + REACH_UM) & (boxes[None, :, 3] >= ys[:-1, None] - REACH_UM)
-    # A cell holds no more shapes than its column or its row does, so the
-    # three best of each contain the best two cells.
-    best_columns = numpy.argsort(-near_x.sum(axis=1), kind="stable")[:3]
-    best_rows = numpy.argsort(-near_y.sum(axis=1), kind="stable")[:3]
-    shares = sorted(((float((near_x[column] & near_y[row]).sum()) / len(boxes), int(row * columns + column))
-                     for column in best_columns for row in best_rows), reverse=True)
-    (share, cell), (runner_up, other) = shares[0], shares[1]
-    if share < WINNER_SHARE or runner_up > RUNNER_UP_SHARE:
-        raise ValueError(f"{path}: no single grid cell holds its shapes (cell {cell} {share:.1%}, "
-                         f"cell {other} {runner_up:.1%} within {REACH_UM} um)")
+    # Shapes near each cell: near a row and near a column, counted for every cell
+    held = near_y.astype(numpy.float64) @ near_x.astype(numpy.float64).T
+    misses = sorted((len(boxes) - int(round(held[row, column])), int(row * columns + column))
+                    for row in range(rows) for column in range(columns))
+    (missed, cell), (other_missed, other) = misses[0], misses[1]
+    if (missed > max(OUTLIERS * len(boxes), OUTLIER_SHAPES)
+            or other_missed < RUNNER_UP_RATIO * (missed + 1) or other_missed < missed + RUNNER_UP_EXTRA):
+        raise ValueError(f"{path}: no single grid cell holds its shapes ({len(boxes)} shapes; cell {cell} "
+                         f"leaves out {missed} beyond {REACH_UM} um, cell {other} {other_missed})")
     return cell, columns, rows, (die.width(), die.height())
 
 
