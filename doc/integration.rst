@@ -16,7 +16,9 @@ of one hardened lane-pair partition ``ttb_pair``, 16 SRAMs, the crossbar and
 eight output framers. Both levels are delivered as hard blocks with the
 views below. Function, ports and registers are specified in the block
 specification and the interface specification. Every figure in this
-datasheet names the run that measured it; the run of record is C13.
+datasheet names the run that measured it. The run of record is C14, one
+``make signoff`` from a fresh clone, whose views equal those of run C13
+but for dates; a figure named C13 is C14's too.
 
 2 Views
 =======
@@ -427,8 +429,9 @@ The figures above hold within the limits below.
   partition's 50 (runs E7 and P14). The rest are drawn by ``make
   drc-coverage``, which runs the same check with further seeds. It drew
   all 50 of the partition's windows (run C11, whose partition equals
-  C13's), with stock markers only; at the top it has not been run beyond
-  sign-off's 200 windows.
+  C14's), with stock markers only, and 471 of the top's 1,000 over five
+  draws on run C13's top (whose GDS equals C14's but for dates), with
+  stock markers only; 529 of the top's windows have not been drawn.
 * The kit has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
   every cell pin and holds each cell's layout to its library's, with no
   device extracted. At the top the partition is traced to its pins and not

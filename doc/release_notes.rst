@@ -20,7 +20,13 @@ again from its global route at commit ``168bd29`` after a fault in a new
 hook was found and fixed during the run, and whose top was signed off a
 second time at commit ``efeffb1`` once the pending row that no longer
 failed was removed. Its views are written from that run's databases by
-``make handoff``. The release contains the items listed below.
+``make handoff``. Run C14 (``runs/c14_signoff.rst``), one ``make -j2
+signoff`` from a fresh clone at commit ``150513e`` (the release commit
+but for the README's naming of it), built the same top and partition:
+its final DEF, netlists, SPEF and GDS are the same bytes as C13's but for
+dates, every sign-off figure but the simulation time is equal, both
+levels gave SIGNOFF PASS in the make and with ``--release``, and it is
+the run of record. The release contains the items listed below.
 
 ==================================  ==================================================
 Item                                Where
@@ -60,7 +66,8 @@ Lane clock insertion, skew, SS      350 ps, 80 ps   230.5 ps, 46.2 ps (flat)
 Gray buses, delay and spread,       700 ps, 150 ps  124.8 ps, 58.9 ps (SS);
 SS and FF, all 16 lanes                             64.2 ps, 33.9 ps (FF)
 Static IR drop (partition, top)     1.0%, 1.5%      0.40%, 1.21%
-DRC windows drawn at the top        1,000           200 (sign-off's draw)
+DRC windows drawn at the top        1,000           200 (sign-off's draw); 471
+                                                    over five draws since
 Hand-off views read back            every view      18 of 18
 Hand-off timing against sign-off    within 2 ps     8 of 8 sessions, within 2 ps
                                                     and the reference offsets
@@ -88,9 +95,12 @@ integration notes state in full.
 
 The items below are known and not fixed in this release.
 
-* The release run is not one uninterrupted ``make signoff`` (section
-  1.1), and two clean runs with equal checksums at every stage of the top
-  have not been compared.
+* The release run C13 is not one uninterrupted ``make signoff`` (section
+  1.1). Run C14, one make from a fresh clone, has since built the same
+  views (section 1.1) and is the run of record. Its top's database files
+  differ from C13's from the global route on, in an internal order that
+  dumps of the design do not show; the cause was not found
+  (``runs/c14_signoff.rst``, section 3).
 * Hold margins are thin: +7.2 ps at FF in the top's own timing, +5.9 ps
   over the whole chip (inside a partition) and +8.9 ps from a partition
   to an SRAM data pin in flat timing. The partition's view reads hold from
@@ -111,9 +121,12 @@ The items below are known and not fixed in this release.
 * The bench checks the exact outcome of every lane reset, but each reset
   lane runs a quarter cycle off the core edges, so phases at which a
   synchronizer decides by a hair are not tested for an exact outcome.
-* Sign-off's DRC drew 200 of the top's 1,000 windows; ``make
-  drc-coverage`` has drawn all 50 of the partition's but stopped at the
-  top, whose window locator placed two of sign-off's 200 windows in one
-  grid cell.
+* Sign-off's DRC drew 200 of the top's 1,000 windows. ``make
+  drc-coverage`` has drawn all 50 of the partition's; at the top it
+  stopped at the release, since its window locator placed two of
+  sign-off's 200 windows in one grid cell. With the locator rewritten
+  after the tag (commit ``da4d4f0``, a script of the project's, not the
+  design), it drew 471 of the top's 1,000 windows over five draws, with
+  stock markers only; 529 have not been drawn.
 * No check of the release run failed, and ``signoff/pending`` lists
   nothing.

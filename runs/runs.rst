@@ -128,6 +128,11 @@ C13     both       make signoff at 7981476, top    +45.8      0          +7.2 (F
                    and --release PASS; flat skew
                    89.0 ps; top sign-off again at
                    efeffb1
+C14     both       make signoff at 150513e in a    +45.8      0          +7.2 (FF)    0            0 router   586,705 um    ``c14_signoff.rst``
+                   fresh clone, one run, 3 h 15    (signoff)             (signoff)                             wire
+                   min; both levels SIGNOFF PASS
+                   and --release PASS; final
+                   views equal to C13's
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

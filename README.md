@@ -7,65 +7,65 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing, run C13](runs/ttb_top_routed.png)
+![Top after routing, runs C13 and C14 (the same layout)](runs/ttb_top_routed.png)
 
-The run of record is C13 (`runs/c13_signoff.rst`): one
-`make -j2 signoff SIGNOFF_FLAGS=--record` from an empty build folder,
-started at 21:44 UTC at commit `7981476`, whose top was routed again from
-its global route at commit `168bd29` after a fault in a new hook was found
-and fixed in the run (the partition and the top up to the tree were kept,
-their stage checksums unchanged). Its partition gave SIGNOFF PASS, also
-with `--release`, with every stage checksum equal to runs P14, C8 and C12.
-Its top met every check but one, `faults`, which failed only because
-`signoff/pending` still listed the flat-timing skew miss of run C8 and
-nothing failed under it any more: with the register trees' nets routed
-first, the core clock's whole-chip skew is 89.0 ps against 100 ps. With
-the row removed (commit `efeffb1`), a second sign-off of the same top gave
-SIGNOFF PASS (30 checks passed, faults 6 of 6), and every own check
-passed (flat timing, Gray buses, targets, scan shift of both levels, top
-LVS, four-state reset, model check, gated clocks). **Both levels are
-signed off on run C13.** `signoff run --release` passed at both levels
-on C13's results (partition 29 checks, top 31 checks, record 19 of 19 at
-each), and release 1.0 is the annotated tag `v1.0` on the release
-commit `7eadeb4` (`doc/release_notes.rst`). The open items are listed below.
+The run of record is C14 (`runs/c14_signoff.rst`): one
+`make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
+`150513e` with an empty build folder, from 02:47 to 06:02 UTC (3 h
+15 min), without a stop or an edit, ending with status 0. Both levels
+gave SIGNOFF PASS in it (partition 28 checks, top 30 checks), and every
+own check passed (flat timing, Gray buses, targets, scan shift of both
+levels, top LVS, four-state reset, model check, gated clocks). On its
+results `signoff run --release` passed at both levels (partition 29
+checks, top 31 checks, record 19 of 19 at each). **Both levels
+are signed off on run C14.** C14 built the same chip as run C13, the
+first to sign both levels off (`runs/c13_signoff.rst`): the partition's
+databases are equal at every stage, the top's up to the tree, and from
+the top's global route on its databases differ only in an internal
+order, while the final DEF, netlists, SPEF and GDS are the same bytes bar
+dates and every sign-off figure but the simulation time is equal. Release
+1.0 is the annotated tag `v1.0` on commit `7eadeb4`, whose design,
+constraints and flow are those of `150513e` (that commit only names the
+release in this README) (`doc/release_notes.rst`). The open items are
+listed below.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Figures come from the run of record C13 (`runs/c13_signoff.rst`: the
-make at commits `7981476` and `168bd29`, the top's second sign-off at
-`efeffb1`) unless the row names another run.
+Figures come from the run of record C14 (`runs/c14_signoff.rst`, the
+make at commit `150513e` and the `--release` runs and hand-off on its
+results) unless the row names another run; run C13 gave the same figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C13 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C14 |
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C13 |
-| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.75% lines, 99.19% branches | top sign-off of C13 |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C14 |
+| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.75% lines, 99.19% branches | top sign-off of C14 |
 | Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | partition sign-off and `--release` of C13 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C13; `signoff run signoff/ttb_pair.toml --release` on C13 |
-| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C13 (every stage equal to P14 and C12) |
-| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | partition sign-off of C13 |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | partition sign-off and `--release` of C14 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C14; `signoff run signoff/ttb_pair.toml --release` on C14 |
+| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C14 (every stage equal to P14, C12 and C13) |
+| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | partition sign-off of C14 |
 | Partition hold, FF | 0 or more | +5.9 ps | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C13 |
-| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C13 (`runs/excerpts/gray_bus_c13.txt`) |
-| Partition static IR drop | 1.0% | 0.40% | partition sign-off of C13 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C13; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C13's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
-| Partition utilization | 58% within 2 points | 59.5% routed | partition sign-off of C13 |
-| SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.2% (top, 28,346 cells) | `make targets` on C13 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C13 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C13 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions (32 and 33 of 2,776 flops, 34 of 81) | `make scan-shift` and `make top-scan-check` on C13 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 444.3 ps, 89.0 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C13 |
+| Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C14 |
+| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C14 (its excerpt equals `runs/excerpts/gray_bus_c13.txt` line for line) |
+| Partition static IR drop | 1.0% | 0.40% | partition sign-off of C14 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C14; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C14's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
+| Partition utilization | 58% within 2 points | 59.5% routed | partition sign-off of C14 |
+| SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.2% (top, 28,346 cells) | `make targets` on C14 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C14 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C14 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions (32 and 33 of 2,776 flops, 34 of 81) | `make scan-shift` and `make top-scan-check` on C14 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 444.3 ps, 89.0 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C14 |
 | Boundary paths, flat | 0 or more | +6.6 ps setup (SS, `scan_in[22]` to a partition's scan input, func), +8.9 ps hold (FF, partition to SRAM data pin) | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.6 ps setup (SS), +5.9 ps hold (FF, inside a partition), func and shift | same run |
-| Top router violations | 0 | 0 after 6 passes of the base route and 5 of the ECO's; global route without overflow | run C13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 (the make's own top sign-off: 29 passed, `faults` failed only on the stale row) | `signoff run signoff/ttb_top.toml --record` and `--release` on C13's top at `efeffb1` |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows) | top sign-off of C13 |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 28,346 cells and 31,280 nets | top sign-off of C13; `make top-lvs` on C13 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offset, 0.25 ps) | `make -j3 handoff` on C13 |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C13 |
+| Top router violations | 0 | 0 after 6 passes of the base route and 5 of the ECO's; global route without overflow | run C14 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C14; `signoff run signoff/ttb_top.toml --release` on C14 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows); 471 of 1,000 windows over five draws, stock markers only | top sign-off of C14; `make drc-coverage DRC_LEVEL=ttb_top` on C13, whose top GDS equals C14's bar dates |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 28,346 cells and 31,280 nets | top sign-off of C14; `make top-lvs` on C14 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offset, 0.25 ps) | `make -j3 handoff` on C14 |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C14 |
 | Top clock-pin slew, TT | 60 ps | 53.7 ps, every register pin | same run |
 | Top setup, SS | 0 or more | +45.8 ps func, +298.3 ps shift | same run |
 | Top hold, FF | 0 or more | +7.2 ps | same run |
@@ -75,16 +75,10 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
 
 ## Open items
 
-- The run of record is not one uninterrupted `make signoff`. Run C13's
-  top was routed again from its global route after a fault in the new
-  tree-routing hook was found and fixed during the run (commit
-  `168bd29`), and its top was signed off a second time outside the make,
-  after the pending row that no longer failed was removed (commit
-  `efeffb1`). The route stage's checksum stamp in that build was written
-  while the hooks were being edited, so a later `make` routes the top
-  again. A single run from an empty folder at the current commit has not
-  been made. `signoff/pending` is gone: nothing is listed as a known
-  miss.
+- The run of record C14 is one uninterrupted `make signoff` from a fresh
+  clone; the top's `--release` run and the hand-off ran on its results
+  after the make, as separate commands. `signoff/pending` is gone:
+  nothing is listed as a known miss.
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
@@ -93,8 +87,11 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   tree nets still detour, since routes read back from a guide file gave
   the estimates far too little wire; the post-route ECO times the routed
   tree. The obstructions hold one track a net (two with the non-default
-  rule) in a GCell row, and the tracks they take from the capacity were
-  not measured against the tree's own demand. Pass 1 routes vertical runs
+  rule) in a GCell row. On the routed top, the trees' 5,103 um of M6
+  and M7 wire lie 99.8% inside their first-pass guides, which held
+  7,397 um of track (rule nets twice); how much of the surplus other
+  nets would have used was not measured (`runs/c14_signoff.rst`,
+  section 4). Pass 1 routes vertical runs
   on M5 as well as M7 (18 of 128 nets have more than 5 um on M4 and M5,
   none more than 1.5 times its half-perimeter).
 - Holding signals to M2 to M5 (runs C11 and C12) is gone: the global
@@ -104,21 +101,20 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   36 of the partition's 50. `make drc-coverage` drew all 50 of the
   partition's over seven draws, with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`, run C11, whose partition
-  equals C13's at every stage). At the top it has not been run beyond
-  sign-off's own draw: on C13 `make drc-coverage DRC_LEVEL=ttb_top`
-  stopped before drawing, since its locator put two of sign-off's 200
-  window files in the same 10 um grid cell (471) and so counted 199
-  windows against the check's 200. The locator takes the cell that holds
-  most of a window file's shape centres. A trial that took the cell
-  touched by the most shapes' boxes gave the same pair: the second file
-  (`window158.gds`) holds 6,371 shapes, of which 4,541 touch cell 471 and
-  1,221 cell 472, so in a sparse window the whole cells and abstracts that
-  reach into it outweigh its own shapes. The window's place cannot be read
-  back from its file alone, and the locator has not been fixed.
+  equals C14's at every stage). At the top it drew 471 of the 1,000
+  windows over five draws (sign-off's own and seeds 1 to 4, about 35 min
+  each at 3 jobs), all with stock markers only; 529 windows have not been
+  drawn, and the seeds draw unevenly, each bringing fewer new windows
+  than an even draw would (`runs/c14_signoff.rst`, section 5).
+  Its window locator was rewritten after it put two of C13's window
+  files in one grid cell: a window is now the 10 um cell that leaves out
+  the fewest of its file's shapes within 1 um, and the runner-up must
+  leave out four times as many; a self-test on two made-up windows, one
+  of them split over two cells, runs first.
 - Hold margins are thin: +5.9 ps at FF in the partition, +7.2 ps at FF in
   the top's sign-off, and in flat timing +5.9 ps over the whole chip
   (inside a partition) and +8.9 ps from a partition to an SRAM data pin
-  (C13). The partition's Liberty view reads hold from a partition about
+  (C13 and C14). The partition's Liberty view reads hold from a partition about
   9 ps more than flat timing at FF, because the model has one
   clock-to-output arc, from the late path (run V1,
   `runs/v1_partition_view.rst`). The post-route ECO keeps a 22 ps margin
@@ -126,14 +122,18 @@ make at commits `7981476` and `168bd29`, the top's second sign-off at
   timing. Whole-chip setup in flat timing is +6.6 ps at SS, on the path
   from the port `scan_in[22]` to a partition's scan input in func mode.
 - Repeatability: the partition gives equal databases at every stage on
-  runs P14, C3, C8, C9, C11, C12 and C13, at 6 and 12 threads. The top
-  gave equal databases through global placement on C3, C8, C9 and C13,
-  and through the tree step on C9, C12 and C13 (`b2e29894`); C13's
-  global route before repair repeated C8's figures exactly. Two clean
-  runs with equal checksums at every stage of the top have not been
-  compared.
+  runs P14, C3, C8, C9, C11, C12, C13 and C14, at 6 and 12 threads. The
+  top gave equal databases through the tree step on C9, C12, C13 and C14
+  (`b2e29894`). From the top's global route on, C14's database files
+  differ from C13's (the global route's by 8 bytes, two lists of object
+  numbers in another order), though dumps of every instance, net, guide,
+  access point, pin and property are equal, the detailed-route logs are
+  equal pass for pass, and the final DEF, netlists, SPEF and GDS are the
+  same bytes bar dates (`runs/c14_signoff.rst`, section 3). Which
+  internal table the lists belong to, and why their order changes, was
+  not found.
 - The post-route ECO routes every signal net again (about 25 min in
-  C13). An ECO that keeps the wires of the nets it does not change routed
+  C13 and C14). An ECO that keeps the wires of the nets it does not change routed
   777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
   and is not in the flow (commit `3027dc4`, run E9,
   `runs/e9_incremental_eco.rst`).
