@@ -22,7 +22,7 @@ flow (commits ``7981476`` and ``168bd29``), but in two parts.
 On the make's results, each once its level's databases were complete:
 ``signoff run signoff/ttb_pair.toml --release -j 3`` (04:50 to 05:21,
 beside the top's sign-off), ``signoff run signoff/ttb_top.toml --release
--j 4`` (05:23 to 06:25, beside the make's own checks) and ``make -j3
+-j 4`` (05:23 to 06:20, beside the make's own checks) and ``make -j3
 handoff`` (06:01 to 06:08). A DRC coverage run on C13's top (section 5,
 3 jobs at low priority) and short probes ran beside the make throughout,
 so its stage times are those of a shared machine.
@@ -38,7 +38,7 @@ Partition scan check        pass
 Partition ``--release``     SIGNOFF PASS, 29 passed, record 19 of 19
 Top sign-off in the make    SIGNOFF PASS, 30 passed (35.3 min)
 Top ``--release``           SIGNOFF PASS, 31 passed, record 19 of
-                            19 (05:23 to 06:25)
+                            19 (05:23 to 06:20)
 Own checks in the make      all pass: ``flat-timing`` (its four
                             reports the same bytes as C13's),
                             ``gray-bus`` (32 of 32 buses at SS and
