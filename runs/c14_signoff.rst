@@ -140,9 +140,13 @@ much of that surplus the other nets would have used was not measured.
 
 ``make drc-coverage DRC_LEVEL=ttb_top DRC_JOBS=3 DRC_MINUTES=170`` in
 C13's checkout (whose top GDS equals C14's but for dates, section 3),
-with the window locator of commit ``da4d4f0``, from 04:16 beside this
-run. Each further draw is ``signoff run signoff/ttb_top.toml --only drc
---seed N``:
+with the window locator of commit ``da4d4f0``, from 04:16 to 07:27
+beside this run; it drew seeds 1 to 6 and stopped at its time limit.
+Seeds 7 to 13 were drawn beside it with the command that the target runs
+(``signoff run signoff/ttb_top.toml --only drc --seed N -j 3``, three or
+four at a time), and ``make drc-coverage DRC_LEVEL=ttb_top
+DRC_MINUTES=0`` then tabulated all 14 draws
+(``runs/excerpts/drc_coverage_ttb_top.txt``):
 
 =========================  =======  ====  =======  ==============  ======
 Draw                       Windows  New   Minutes  Stock markers   Status
@@ -152,15 +156,34 @@ Seed 1                     200      101   33.3     76,547          pass
 Seed 2                     200      73    34.4     76,566          pass
 Seed 3                     200      50    35.0     76,670          pass
 Seed 4                     200      47    35.5     78,153          pass
+Seed 5                     200      34    34.8     76,320          pass
+Seed 6                     200      33    35.9     78,691          pass
+Seed 7                     200      36    37.3     77,909          pass
+Seed 8                     200      24    36.2     78,164          pass
+Seed 9                     200      30    37.8     78,766          pass
+Seed 10                    200      24    34.3     77,779          pass
+Seed 11                    200      18    35.4     79,868          pass
+Seed 12                    200      19    34.8     76,437          pass
+Seed 13                    200      20    35.3     78,685          pass
 =========================  =======  ====  =======  ==============  ======
 
-471 of the 1,000 windows have been drawn over five draws, every draw
-passing with stock markers only (no rule outside the stock classes).
-The seeds do not draw the windows evenly: each draw brought fewer new
-windows than an even draw of 200 from 1,000 would have (160, 140, 125
-and 115, given the windows drawn before it). The first run of the locator on seed 1 stopped on
-``window173.gds``, which holds 1,545 shapes, 64 of them one tap cell
-1.08 um beyond the window; the locator's rule was changed from a share
-of the shapes to a count against the runner-up (commit ``da4d4f0``), and
-it then located the 200 windows of each draw apart (sign-off's own draw
-of C13's release run is the same 200).
+709 of the 1,000 windows have been drawn over 14 draws, every draw
+passing with stock markers only (no rule outside the stock classes); 291
+have not been drawn. The seeds do not draw the windows evenly: seed 1
+brought 101 new windows where an even draw of 200 from 1,000 would have
+brought 160, and seed 13 brought 20 where it would have brought 62. By
+place (grid cells against the placed SRAMs and partitions of C14's top):
+152 of the 155 windows that an SRAM's edge crosses were drawn, 35 of the
+64 lying at least 90% over an SRAM (a black box in this check), 237 of
+the 400 at least half inside a partition, and 285 of the 381 in the
+top's own logic and channels. The partition's inside is covered by the
+partition's own draws, all 50 of its windows (run C11, equal to C14's
+partition); the top's wires over a partition are not. The 96 undrawn
+windows of the top's logic and channels are the largest gap.
+
+The first run of the locator on seed 1 stopped on ``window173.gds``,
+which holds 1,545 shapes, 64 of them one tap cell 1.08 um beyond the
+window; the locator's rule was changed from a share of the shapes to a
+count against the runner-up (commit ``da4d4f0``), and it then located
+the 200 windows of each draw apart (sign-off's own draw of C13's release
+run is the same 200).
