@@ -429,10 +429,10 @@ The figures above hold within the limits below.
   partition's 50 (runs E7 and P14). The rest are drawn by ``make
   drc-coverage``, which runs the same check with further seeds. It drew
   all 50 of the partition's windows (run C11, whose partition equals
-  C14's), with stock markers only, and 709 of the top's 1,000 over 14
+  C14's), with stock markers only, and 789 of the top's 1,000 over 18
   draws on run C13's top (whose GDS equals C14's but for dates), with
-  stock markers only. 291 of the top's windows have not been drawn, 96 of
-  them in the top's own logic and channels and 163 mostly inside a
+  stock markers only. 211 of the top's windows have not been drawn, 71 of
+  them in the top's own logic and channels and 117 mostly inside a
   partition, where the top's wires over it are not checked
   (``runs/c14_signoff.rst``, section 5).
 * The kit has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to

@@ -66,8 +66,8 @@ Lane clock insertion, skew, SS      350 ps, 80 ps   230.5 ps, 46.2 ps (flat)
 Gray buses, delay and spread,       700 ps, 150 ps  124.8 ps, 58.9 ps (SS);
 SS and FF, all 16 lanes                             64.2 ps, 33.9 ps (FF)
 Static IR drop (partition, top)     1.0%, 1.5%      0.40%, 1.21%
-DRC windows drawn at the top        1,000           200 (sign-off's draw); 709
-                                                    over 14 draws since
+DRC windows drawn at the top        1,000           200 (sign-off's draw); 789
+                                                    over 18 draws since
 Hand-off views read back            every view      18 of 18
 Hand-off timing against sign-off    within 2 ps     8 of 8 sessions, within 2 ps
                                                     and the reference offsets
@@ -126,7 +126,7 @@ The items below are known and not fixed in this release.
   stopped at the release, since its window locator placed two of
   sign-off's 200 windows in one grid cell. With the locator rewritten
   after the tag (commit ``da4d4f0``, a script of the project's, not the
-  design), it drew 709 of the top's 1,000 windows over 14 draws, with
-  stock markers only; 291 have not been drawn.
+  design), it drew 789 of the top's 1,000 windows over 18 draws, with
+  stock markers only; 211 have not been drawn.
 * No check of the release run failed, and ``signoff/pending`` lists
   nothing.

@@ -142,10 +142,10 @@ much of that surplus the other nets would have used was not measured.
 C13's checkout (whose top GDS equals C14's but for dates, section 3),
 with the window locator of commit ``da4d4f0``, from 04:16 to 07:27
 beside this run; it drew seeds 1 to 6 and stopped at its time limit.
-Seeds 7 to 13 were drawn beside it with the command that the target runs
+Seeds 7 to 17 were drawn beside it with the command that the target runs
 (``signoff run signoff/ttb_top.toml --only drc --seed N -j 3``, three or
 four at a time), and ``make drc-coverage DRC_LEVEL=ttb_top
-DRC_MINUTES=0`` then tabulated all 14 draws
+DRC_MINUTES=0`` then tabulated all 18 draws
 (``runs/excerpts/drc_coverage_ttb_top.txt``):
 
 =========================  =======  ====  =======  ==============  ======
@@ -165,20 +165,24 @@ Seed 10                    200      24    34.3     77,779          pass
 Seed 11                    200      18    35.4     79,868          pass
 Seed 12                    200      19    34.8     76,437          pass
 Seed 13                    200      20    35.3     78,685          pass
+Seed 14                    200      21    33.1     78,170          pass
+Seed 15                    200      23    34.0     77,959          pass
+Seed 16                    200      20    35.7     79,333          pass
+Seed 17                    200      16    34.6     78,969          pass
 =========================  =======  ====  =======  ==============  ======
 
-709 of the 1,000 windows have been drawn over 14 draws, every draw
-passing with stock markers only (no rule outside the stock classes); 291
+789 of the 1,000 windows have been drawn over 18 draws, every draw
+passing with stock markers only (no rule outside the stock classes); 211
 have not been drawn. The seeds do not draw the windows evenly: seed 1
 brought 101 new windows where an even draw of 200 from 1,000 would have
-brought 160, and seed 13 brought 20 where it would have brought 62. By
+brought 160, and seed 17 brought 16 where it would have brought 45. By
 place (grid cells against the placed SRAMs and partitions of C14's top):
-152 of the 155 windows that an SRAM's edge crosses were drawn, 35 of the
-64 lying at least 90% over an SRAM (a black box in this check), 237 of
-the 400 at least half inside a partition, and 285 of the 381 in the
+153 of the 155 windows that an SRAM's edge crosses were drawn, 43 of the
+64 lying at least 90% over an SRAM (a black box in this check), 283 of
+the 400 at least half inside a partition, and 310 of the 381 in the
 top's own logic and channels. The partition's inside is covered by the
 partition's own draws, all 50 of its windows (run C11, equal to C14's
-partition); the top's wires over a partition are not. The 96 undrawn
+partition); the top's wires over a partition are not. The 71 undrawn
 windows of the top's logic and channels are the largest gap.
 
 The first run of the locator on seed 1 stopped on ``window173.gds``,

@@ -62,7 +62,7 @@ results) unless the row names another run; run C13 gave the same figures.
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.6 ps setup (SS), +5.9 ps hold (FF, inside a partition), func and shift | same run |
 | Top router violations | 0 | 0 after 6 passes of the base route and 5 of the ECO's; global route without overflow | run C14 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C14; `signoff run signoff/ttb_top.toml --release` on C14 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows); 709 of 1,000 windows over 14 draws, stock markers only | top sign-off of C14; `make drc-coverage DRC_LEVEL=ttb_top` on C13, whose top GDS equals C14's bar dates |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows); 789 of 1,000 windows over 18 draws, stock markers only | top sign-off of C14; `make drc-coverage DRC_LEVEL=ttb_top` on C13, whose top GDS equals C14's bar dates |
 | Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 28,346 cells and 31,280 nets | top sign-off of C14; `make top-lvs` on C14 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offset, 0.25 ps) | `make -j3 handoff` on C14 |
 | Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C14 |
@@ -101,13 +101,13 @@ results) unless the row names another run; run C13 gave the same figures.
   36 of the partition's 50. `make drc-coverage` drew all 50 of the
   partition's over seven draws, with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`, run C11, whose partition
-  equals C14's at every stage). At the top 14 draws (sign-off's own and
-  seeds 1 to 13, about 35 min each at 3 jobs) drew 709 of the 1,000
+  equals C14's at every stage). At the top 18 draws (sign-off's own and
+  seeds 1 to 17, about 35 min each at 3 jobs) drew 789 of the 1,000
   windows, all with stock markers only (`runs/excerpts/drc_coverage_ttb_top.txt`).
-  291 windows have not been drawn: 96 in the top's own logic and
-  channels, 163 mostly inside a partition (whose inside the partition's
-  own draws cover, but not the top's wires over it), 29 mostly over an
-  SRAM and 3 on an SRAM's edge. The seeds draw unevenly, later seeds
+  211 windows have not been drawn: 71 in the top's own logic and
+  channels, 117 mostly inside a partition (whose inside the partition's
+  own draws cover, but not the top's wires over it), 21 mostly over an
+  SRAM and 2 on an SRAM's edge. The seeds draw unevenly, later seeds
   bringing about 20 new windows each (`runs/c14_signoff.rst`, section 5).
   Its window locator was rewritten after it put two of C13's window
   files in one grid cell: a window is now the 10 um cell that leaves out
