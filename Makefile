@@ -42,7 +42,7 @@ PAIR_SUM       := $(shell cat $(PAIR_INPUTS) | sha1sum | cut -c1-40)
 PAIR_STAMP     := $(PAIR_WORK)/inputs.sha1
 
 .PHONY: pair-synth pair-floorplan pair-global-place pair-place pair-cts pair-route \
-        pair-final pair-views pair-clean pair-inputs
+        pair-final pair-views pair-clean pair-inputs views-self-test
 
 # ORFS judges its stages by file dates, and a new checkout has new dates. The
 # stamp holds a checksum of the partition's settings, hooks, RTL and
@@ -94,11 +94,28 @@ PAIR_CLOCK_SLEWS_slow    := core_clk     110 lane_em_clk  14 lane_had_clk 14
 PAIR_CLOCK_SLEWS_typical := core_clk      80 lane_em_clk  10 lane_had_clk 10
 PAIR_CLOCK_SLEWS_fast    := core_clk      65 lane_em_clk   8 lane_had_clk  8
 
+# The fast view is the hold corner's: its clock-to-output arcs come from a
+# second session that times the early path (VIEWS_ARCS = early in
+# flow/views/abstract.tcl), taken into the late model by
+# flow/views/early_outputs.py. Both models stay in PAIR_VIEWS_EARLY.
+PAIR_VIEWS_EARLY := $(PAIR_WORK)/views_early
+
+# The splice's own test: made-up views, and a pair that must be refused
+views-self-test:
+	python3 flow/views/early_outputs.py --self-test
+
 pair-views: pair-final
 	$(PAIR_VIEW_RUN) CORNERS=slow    RUN_LOG_NAME_STEM=views_slow \
 	    VIEWS_CLOCK_SLEWS='$(PAIR_CLOCK_SLEWS_slow)'
+	rm -f $(PAIR_VIEWS)/ttb_pair_fast.lib $(PAIR_VIEWS_EARLY)/ttb_pair_fast_*.lib
 	$(PAIR_VIEW_RUN) CORNERS=fast    RUN_LOG_NAME_STEM=views_fast \
-	    VIEWS_CLOCK_SLEWS='$(PAIR_CLOCK_SLEWS_fast)'
+	    VIEWS_CLOCK_SLEWS='$(PAIR_CLOCK_SLEWS_fast)' \
+	    VIEWS_LIB=$(PAIR_VIEWS_EARLY)/ttb_pair_fast_late.lib
+	$(PAIR_VIEW_RUN) CORNERS=fast    RUN_LOG_NAME_STEM=views_fast_early \
+	    VIEWS_CLOCK_SLEWS='$(PAIR_CLOCK_SLEWS_fast)' VIEWS_ARCS=early \
+	    VIEWS_LIB=$(PAIR_VIEWS_EARLY)/ttb_pair_fast_early.lib
+	python3 flow/views/early_outputs.py $(PAIR_VIEWS_EARLY)/ttb_pair_fast_late.lib \
+	    $(PAIR_VIEWS_EARLY)/ttb_pair_fast_early.lib $(PAIR_VIEWS)/ttb_pair_fast.lib
 	$(PAIR_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=views_typical \
 	    VIEWS_CLOCK_SLEWS='$(PAIR_CLOCK_SLEWS_typical)' \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)'

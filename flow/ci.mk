@@ -44,7 +44,7 @@ ci-checks: ci-mutants ci-early-top ci-early-pair ci-side
 
 ci-side:
 	$(MAKE) --no-print-directory -j1 --keep-going \
-	    ci-bench-top ci-bench-pair four-state model-check gate-clock
+	    ci-bench-top ci-bench-pair four-state model-check gate-clock views-self-test
 
 # ============================================================================
 # Bench, coverage and mutants

@@ -95,15 +95,29 @@ $(HANDOFF_INPUT): handoff-inputs-%:
 	done
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$* work/readback work/timing)
 
-# Liberty of one corner, and the LEF with the slow one
-$(HANDOFF_VIEWS): handoff-views-%:
-	rm -f $(handoff_stem)_$(handoff_step).lib $(if $(filter slow,$(handoff_step)),$(handoff_stem).lef)
-	$(HANDOFF_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl \
-	    RUN_LOG_NAME_STEM=views_$(handoff_step) CORNERS=$(handoff_step) \
+# Liberty of one corner, and the LEF with the slow one. The fast view is the
+# hold corner's and takes its clock-to-output arcs from the early path, as
+# pair-views does: a second session writes the early model, and
+# flow/views/early_outputs.py takes its arcs into the late one. Both models
+# stay under HANDOFF_DIR/work/early.
+HANDOFF_VIEW_RUN = $(HANDOFF_RUN) run RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl \
+	    CORNERS=$(handoff_step) \
 	    TYPICAL_LIB_FILES='$(HANDOFF_TYPICAL_$(handoff_level))' \
 	    VIEWS_CLOCK_SLEWS='$(HANDOFF_CLOCK_SLEWS_$(handoff_level))' \
 	    VIEWS_SDC=$(CURDIR)/constraints/$(handoff_level)_common.sdc \
-	    VIEWS_DIR=$(HANDOFF_DIR)/$(handoff_level) > /dev/null
+	    VIEWS_DIR=$(HANDOFF_DIR)/$(handoff_level)
+handoff_early    = $(HANDOFF_DIR)/work/early/$(handoff_level)_$(handoff_step)
+
+$(HANDOFF_VIEWS): handoff-views-%:
+	rm -f $(handoff_stem)_$(handoff_step).lib $(if $(filter slow,$(handoff_step)),$(handoff_stem).lef) \
+	    $(handoff_early)_late.lib $(handoff_early)_early.lib
+	$(if $(filter fast,$(handoff_step)), \
+	    $(HANDOFF_VIEW_RUN) RUN_LOG_NAME_STEM=views_$(handoff_step) VIEWS_LIB=$(handoff_early)_late.lib > /dev/null && \
+	    $(HANDOFF_VIEW_RUN) RUN_LOG_NAME_STEM=views_$(handoff_step)_early VIEWS_ARCS=early \
+	        VIEWS_LIB=$(handoff_early)_early.lib > /dev/null && \
+	    python3 flow/views/early_outputs.py $(handoff_early)_late.lib $(handoff_early)_early.lib \
+	        $(handoff_stem)_$(handoff_step).lib, \
+	    $(HANDOFF_VIEW_RUN) RUN_LOG_NAME_STEM=views_$(handoff_step) > /dev/null)
 	@test -s $(handoff_stem)_$(handoff_step).lib || \
 	    { echo "handoff: no $(handoff_level) $(handoff_step) view, see $(HANDOFF_LOG)/views_$(handoff_step).log"; exit 1; }
 

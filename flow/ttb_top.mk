@@ -122,8 +122,10 @@ top-final: top-inputs
 #                        a buffer each
 #   TOP_ECO_HOLD_MARGIN  hold endpoints under it get buffers (ps)
 #   TOP_ECO_PARTITION_HOLD_MARGIN the same for endpoints whose worst hold
-#                        path starts at a partition pin, which read some 14 ps
-#                        less in flat timing (ps)
+#                        path starts at a partition pin (ps); set when those
+#                        read some 14 ps less in flat timing than through
+#                        the view, 0.2 to 3.1 ps less since the fast view's
+#                        arcs are early (run V2)
 #   TOP_ECO_SETUP_FLOOR  but only while their setup slack is over it (ps)
 #   TOP_ECO_EARLY_CLOCK  core clock register pins this many ps before the
 #                        mean of them all at the slow corner get a delay

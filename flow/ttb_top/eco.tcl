@@ -587,11 +587,14 @@ puts "eco: $early_buffers early clock buffers"
 # floor. The nets that an edit cuts are estimated from placement.
 # Path ends are read out before any other query, which would free them.
 #
-# A path launched inside a partition reads some 14 ps less hold in flat
-# timing than through the partition's timing view (run E4: +7.5 ps here,
-# -6.4 ps flat, at g_pair[1].u_bank.u_bank/wdata_in[26]), so endpoints
-# whose worst hold path starts at a partition pin take
-# TOP_ECO_PARTITION_HOLD_MARGIN instead.
+# Endpoints whose worst hold path starts at a partition pin take
+# TOP_ECO_PARTITION_HOLD_MARGIN instead. It was set when such a path read
+# some 14 ps less hold in flat timing than through the partition's timing
+# view (run E4: +7.5 ps here, -6.4 ps flat, at
+# g_pair[1].u_bank.u_bank/wdata_in[26]). The fast view now takes its
+# clock-to-output arcs from the early path and reads 0.2 to 3.1 ps more
+# than flat on every such pin (run V2), so the margin is real margin on the
+# paths from a partition to the SRAMs' pins.
 proc from_partition { name } {
   set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
   return [expr { $inst ne "NULL" && [[$inst getMaster] isBlock] }]
