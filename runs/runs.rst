@@ -133,6 +133,13 @@ C14     both       make signoff at 150513e in a    +45.8      0          +7.2 (F
                    min; both levels SIGNOFF PASS
                    and --release PASS; final
                    views equal to C13's
+V2      both       C14's top on a fast view with   not run    not run    view less    not run      not run    not run       ``v2_early_arcs.rst``
+                   early clock-to-output arcs,                           flat +2.1
+                   against flat                                          (FF)
+C15     both       make signoff at 2f9e420 in a    not run    not run    not run      not run      not run    not run       none
+                   fresh clone; stopped in the
+                   partition's detailed route
+                   when the machine was replaced
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs
