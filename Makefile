@@ -103,6 +103,7 @@ PAIR_VIEWS_EARLY := $(PAIR_WORK)/views_early
 # The splice's own test: made-up views, and a pair that must be refused
 views-self-test:
 	python3 flow/views/early_outputs.py --self-test
+	python3 scripts/view_agreement.py --self-test
 
 pair-views: pair-final
 	$(PAIR_VIEW_RUN) CORNERS=slow    RUN_LOG_NAME_STEM=views_slow \

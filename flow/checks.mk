@@ -14,7 +14,7 @@ CHECK_TOP      ?= $(BUILD)/ttb_top/results/asap7/ttb_top/eco
 STA_CHECK       = FLOW_HOME=$(FLOW_HOME) TTB_TOP_RESULTS=$(CHECK_TOP) $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 OPENROAD_CHECK  = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
-.PHONY: flat-timing gray-bus targets
+.PHONY: flat-timing gray-bus targets view-agreement
 
 # ============================================================================
 # Estimated views
@@ -40,6 +40,29 @@ top-estimate: $(call latest_odb,$(CHECK_TOP))
 # ============================================================================
 # Checks
 # ============================================================================
+
+# The partition's timing views against flat timing at every core-side
+# partition pin, func mode, SS and FF: the top on the views that it was
+# built and signed off on, and the top with the partitions' routed netlists
+# and parasitics (scripts/view_agreement.tcl), compared pin by pin
+# (scripts/view_agreement.py, which bars hold at FF and setup at SS from a
+# partition to the top).
+VIEW_AGREEMENT := $(CHECKS)/view_agreement
+
+view-agreement:
+	@mkdir -p $(VIEW_AGREEMENT)
+	@rm -f $(VIEW_AGREEMENT)/*.txt
+	@status=0; \
+	for corner in slow fast; do \
+	    for session in view flat; do \
+	        run=$(VIEW_AGREEMENT)/$${session}_$$corner; \
+	        VIEW_SESSION=$$session VIEW_CORNER=$$corner VIEW_LIB=$(PAIR_VIEWS)/ttb_pair_$$corner.lib \
+	            VIEW_OUT=$$run.txt $(STA_CHECK) scripts/view_agreement.tcl > $$run.log 2>&1 \
+	            || { status=1; echo "view-agreement: $$session $$corner failed, see $$run.log"; }; \
+	    done; \
+	done; \
+	python3 scripts/view_agreement.py $(VIEW_AGREEMENT) || status=1; \
+	exit $$status
 
 # Every session runs, so that each prints its table, and the target fails
 # if any of them does.

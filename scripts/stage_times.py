@@ -29,8 +29,10 @@ SUMMARY = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([0-9a-f]{20}|N/A)$")
 TIMED_ONLY = {"1_1_yosys_canonicalize", "1_2_yosys", "1_2_yosys_metrics", "6_1_merge"}
 ELAPSED = re.compile(r"^Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec\..*Peak memory: (\d+)KB\.$")
 
-# The project's scripts, run through the flow's run target, which records nothing
-UNTIMED = {"views_slow", "views_fast", "views_typical", "6_0_eco"}
+# The project's scripts, run through the flow's run target, which records
+# nothing: the timing views of each corner (views_fast_early writes the fast
+# view's early model, flow/views/abstract.tcl) and the top's ECO
+UNTIMED = {"views_slow", "views_fast", "views_fast_early", "views_typical", "6_0_eco"}
 
 rows = []
 errors = []
