@@ -54,6 +54,16 @@ set ::clock_tree_built 1
 suppress_msg 1551
 source $::project_root/constraints/ttb_top_func.sdc
 set_propagated_clock [all_clocks]
+
+# Clock reconvergence pessimism removal is off in both sessions. With it on,
+# OpenSTA's slack at a pin in the flat session held only part of the credit
+# that the worst path through the pin gets: at the top's load of
+# u_pair2/lut_addr[2] at SS the pin read 655.59 ps and the path 665.99 ps,
+# which put the view 5.6 ps over flat where it lies 4.8 ps under (run C16).
+# Without it, pin and path agree in both sessions. The comparison then
+# leaves out the credit of a clock path shared inside a partition, which
+# flat timing has and the view cannot.
+sta::set_crpr_enabled 0
 update_timing
 
 # Worst hold and setup slack (ps) over the given leaf pins, or "-" for
