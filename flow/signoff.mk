@@ -46,7 +46,7 @@ signoff-top: pair-views
 
 signoff-checks: signoff-pair signoff-top
 	rm -f $(SIGNOFF_OUT)/status_checks.txt
-	for check in flat-timing gray-bus targets top-scan-check top-lvs four-state model-check gate-clock; do \
+	for check in flat-timing view-agreement gray-bus targets top-scan-check top-lvs four-state model-check gate-clock; do \
 	    $(MAKE) --no-print-directory $$check \
 	        && echo "$$check pass" >> $(SIGNOFF_OUT)/status_checks.txt \
 	        || echo "$$check fail" >> $(SIGNOFF_OUT)/status_checks.txt; \
