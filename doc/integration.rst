@@ -16,9 +16,12 @@ of one hardened lane-pair partition ``ttb_pair``, 16 SRAMs, the crossbar and
 eight output framers. Both levels are delivered as hard blocks with the
 views below. Function, ports and registers are specified in the block
 specification and the interface specification. Every figure in this
-datasheet names the run that measured it. The run of record is C14, one
-``make signoff`` from a fresh clone, whose views equal those of run C13
-but for dates; a figure named C13 is C14's too.
+datasheet names the run that measured it. The run of record is C17, one
+``make signoff`` from a fresh clone (``runs/c17_signoff.rst``); run C16
+built the same views, its final DEF, netlists and database the same bytes and its GDS the same bar dates. Its partition equals that of runs C13 and
+C14, so a partition figure named C13 or C14 is C17's too; its top is
+built on the partition's new fast view (section 7) and differs from
+theirs.
 
 2 Views
 =======
@@ -108,15 +111,15 @@ top was built with, as sign-off reads them. The second runs in OpenSTA on
 the hand-off views alone. The worst setup and hold slack, and the worst
 slack through each interface's ports, must agree within 2 ps
 (``HANDOFF_TOLERANCE``), and both sessions must leave the same endpoints
-unconstrained. The top's figures are listed below.
+unconstrained. The top's figures of run C17 are listed below.
 
 ======  =====  ======  ===================  ===================
 Level   Mode   Check   Sign-off style (ps)  Hand-off views (ps)
 ======  =====  ======  ===================  ===================
-top     func   setup   +45.81 (SS)          +46.47 (SS)
-top     func   hold    +7.20 (FF)           +7.20 (FF)
-top     shift  setup   +298.27 (SS)         +298.27 (SS)
-top     shift  hold    +7.20 (FF)           +7.20 (FF)
+top     func   setup   +47.73 (SS)          +47.01 (SS)
+top     func   hold    +5.02 (FF)           +5.02 (FF)
+top     shift  setup   +298.26 (SS)         +298.26 (SS)
+top     shift  hold    +5.02 (FF)           +5.02 (FF)
 ======  =====  ======  ===================  ===================
 
 The two can differ in port paths only. Each port budget counts from a
@@ -169,14 +172,14 @@ tree from its pin.
 Insertion delay is counted from the clock pin, with its driving cell and
 the derates, to the latest register. Skew is the latest late arrival less
 the earliest early arrival, with the derate on the shared path taken out.
-The figures below are from ``make flat-timing`` on run C13, over every
+The figures below are from ``make flat-timing`` on run C17, over every
 register of the top and the eight partitions.
 
 ===================  =========  ================  ================  ================  ================
 Clock                Registers  SS insertion      SS skew (ps)      FF insertion      FF skew (ps)
                                 (ps)                                (ps)
 ===================  =========  ================  ================  ================  ================
-``core_clk``         17,360     444.3 (limit      89.0 (limit 100)  295.1             62.6
+``core_clk``         17,360     432.5 (limit      85.8 (limit 100)  285.9             61.1
                                 590)
 ``lane_em0_clk``     869        230.4 (limit      46.2 (limit 80)   153.4             43.5
                                 350)
@@ -184,7 +187,8 @@ Clock                Registers  SS insertion      SS skew (ps)      FF insertion
 ===================  =========  ================  ================  ================  ================
 
 Lanes 1 to 7 are within 0.3 ps of lane 0, and the worst lane at SS reads
-230.5 ps and 46.2 ps. The core clock's tree nets between buffers are
+230.5 ps and 46.2 ps (run C13 read the same lane figures, and 444.3 ps and
+89.0 ps on the core clock). The core clock's tree nets between buffers are
 routed before every other net at the top's last global route
 (``flow/ttb_top/tree_route.tcl``); without that, run C8 read 479.1 ps and
 118.7 ps at SS. ``ring_clk`` is not measured by the flat timing.
@@ -261,8 +265,10 @@ Ports                                 Clock             Budget          Setup sl
 The figures are the project's timing in ``make handoff`` on run C13, in func
 mode except for the scan ports.
 
-Sign-off of run C13 found the worst setup slack of the top at SS +45.8 ps
-in func mode and +298.3 ps in shift mode, and hold at FF +7.2 ps (run E7:
+Sign-off of run C17 found the worst setup slack of the top at SS +47.7 ps
+in func mode and +298.3 ps in shift mode, and hold at FF +5.0 ps, from the
+corner turn's read address register to a bank's address pin (run C13:
++45.8 ps, +298.3 ps and +7.2 ps; run E7:
 +11.5 ps at a ``scan_out`` port, +2.4 ps).
 
 5.2 Partition budgets
@@ -305,13 +311,13 @@ the levels, since their drops add: 1.0% of the supply inside a partition and
 1.5% in the top, 2.5% in all. The analysis assumes 4 mW for each lookup SRAM
 (256x128) and 2.5 mW for each bank (128x64) at 1.0 GHz, 52 mW for the 16,
 as the specification sets for the IR analysis. The measured figures are
-listed below, from sign-off of run C13.
+listed below, from sign-off of run C17 (the partition's equal to C13's).
 
 =====================  ===============  ===================  =====================================
 Level                  Limit            Static drop          Power on the sustained workload
 =====================  ===============  ===================  =====================================
 Partition (C13)        1.0%             0.40%                3.726 mW
-Top (C13)              1.5%             1.21% VDD,           164.0 mW, each partition counted at
+Top (C17)              1.5%             1.21% VDD,           164.0 mW, each partition counted at
                                         1.17% VSS            3.726 mW, the SRAMs at their assumed
                                                              52 mW
 =====================  ===============  ===================  =====================================
@@ -325,10 +331,10 @@ simulation without cell delays, so they are estimates.
 The top was built and signed off on the partition's timing models, not flat.
 The project's own flat timing reads the top with its eight partitions'
 netlists and parasitics and holds every path to the same limits. On run
-C13 it met every path: setup +6.6 ps at SS (the port ``scan_in[22]`` to a
-partition's scan input, func mode) and hold +5.9 ps at FF (inside a
-partition) within a clock domain, and +8.9 ps of hold from a partition to
-an SRAM data pin.
+C17 it met every path: setup +19.2 ps at SS (the port ``scan_in[30]`` to a
+partition's scan input, func mode) and hold +5.0 ps at FF (the top's corner
+turn to a bank's address pin) within a clock domain, +17.1 ps of hold from
+a partition to an SRAM data pin and +23.7 ps into a partition.
 
 Each Liberty view is written in a session with that corner alone, from
 constraints without input drivers or output loads, so that the integrator's
@@ -338,40 +344,52 @@ views see an ideal edge.
 The partition's views, which the top is built and signed off on, are
 written the same way, and their clock pins see the slew that the top's
 tree gives them: 110, 80 and 65 ps on ``core_clk`` and 14, 10 and 8 ps on
-the lane clocks at SS, TT and FF. Through these views, paths across the
-partition boundary read the slack listed below less the slack of flat
-timing, where the partition's routed netlist and parasitics stand in the
-top (medians over every core-side partition pin, in ps, run V1 on run C2's
-routed top). A positive figure is slack that the view reads over flat.
+the lane clocks at SS, TT and FF. A Liberty model holds one
+clock-to-output arc an output, which the level above uses for setup and
+hold alike. The slow and typical views take it from the late path. The
+fast view, the hold corner's, takes it from the early path: a second
+session writes the model from copies of the FF libraries whose pin
+capacitance ranges end at their low value, and
+``flow/views/early_outputs.py`` takes that model's clock-to-output arcs
+into the first (run V2). The top's fast views in the hand-off are made
+the same way.
 
-====================  =========  =========
-Path and check        FF         SS
-====================  =========  =========
-partition to top,     +0.3       -0.6
-setup
-partition to top,     +9.1       +17.4
-hold
-top to partition,     +18.3      +35.3
-setup
-top to partition,     +0.5       -9.3
-hold
-====================  =========  =========
+``make view-agreement`` times the routed top on the views and flat, and
+lists for every core-side partition pin the view's worst slack less the
+flat worst slack (ps; positive is slack that the view reads over flat),
+with clock reconvergence pessimism removal off in both sessions
+(``runs/excerpts/view_agreement_c16.txt``, run C16, whose databases equal C17's):
 
-Setup from a partition agrees within 2 ps on 90% of the pins. The rest
-comes from three limits of the Liberty model. Each partition output has
-one clock-to-output arc, from the partition's late path, which the top
-also uses for hold, and the partition's early path is about 9 ps earlier
-at FF. The setup and hold arcs of the partition inputs are nominal, without
-the 5% derate on the partition's own clock and data paths, and are
-characterized at an ideal input slew, so inputs reached with a slow slew
-read up to 100 ps more setup and up to 65 ps less hold through the view.
-Timing figures of the top that rest on the partition's views are therefore
-estimates, and hold across the boundary is judged by flat timing.
+====================  =====  ========================  =================
+Path and check        Limit  FF                        SS
+====================  =====  ========================  =================
+partition to top,     +4.0   +8.5 (+5.9 to +19.0)      -6.4 (-11.0 to
+setup                 at SS                            -3.6)
+partition to top,     +4.0   +1.9 (-0.9 to +3.2)       +22.4 (+17.9 to
+hold                  at FF                            +40.7)
+top to partition,     none   +19.6 (+10.2 to +65.8)    +41.5 (+24.2 to
+setup                                                  +107.5)
+top to partition,     none   -1.2 (-38.0 to +7.9)      -16.1 (-66.1 to
+hold                                                   +4.8)
+====================  =====  ========================  =================
+
+Medians, with the least and the most over the 896 outputs and 1,344
+inputs. The views serve setup at SS and hold at FF, and there they read
+at most 3.2 ps over flat from a partition. The rest comes from limits of
+the Liberty model: the slow view's single arc is late, so hold at SS
+reads about 22 ps over flat; the fast view's is early, so setup at FF
+reads about 8.5 ps over; and the setup and hold arcs of the partition
+inputs are nominal, without the 5% derate on the partition's own clock
+and data paths, and characterized at an ideal input slew, so inputs
+reached with a slow slew read up to 108 ps more setup and up to 66 ps
+less hold through the view. Timing figures of the top that rest on the
+partition's views are therefore estimates, and hold across the boundary
+is judged by flat timing.
 
 The Gray-bus report times the top flat in the same way at SS and FF. The
 limits are 700 ps from the launch register's clock pin to the first
 synchronizer stage and 150 ps of arrival spread for every bus. The figures
-of run C13 (``make gray-bus``, ``runs/excerpts/gray_bus_c13.txt``) are
+of run C17 (``make gray-bus``, ``runs/excerpts/gray_bus_c13.txt``, whose figures C17's equal) are
 124.8 ps and 58.9 ps at SS and 64.2 ps and 33.9 ps at FF, all 32 buses met.
 On the partition alone (run P14) the worst bus read
 124.8 ps and 58.9 ps at SS and 64.2 ps and 33.9 ps at FF, and the flat
@@ -396,15 +414,15 @@ Chains      Path                            Clock                 Flops
 16 to 31    ``16 + 2p`` and ``17 + 2p``     ``core_clk``          737 each (runs P14 and C2)
             through partition ``p``'s
             core
-32, 33      top core                        ``core_clk``          2,776 each (run C13)
-34          ring                            ``ring_clk``          81 (run C13)
+32, 33      top core                        ``core_clk``          2,776 each (runs C13, C17)
+34          ring                            ``ring_clk``          81 (runs C13, C17)
 ==========  ==============================  ====================  ===========================
 
 Every chain starts at ``scan_in[n]`` and ends at ``scan_out[n]`` on the west
 edge, with 40% of the 10 ns period (4 ns) budgeted on each side of the
 block. In shift mode the worst setup slack was +383.6 ps in the partition
-(run P14) and +294.2 ps in the top (run E7). Hold at FF was +5.9 ps and
-+2.4 ps over both modes. A shift simulation through every chain of
+(run P14) and +298.3 ps in the top (run C17). Hold at FF was +5.9 ps and
++5.0 ps over both modes. A shift simulation through every chain of
 the routed netlists passed on both runs (``make scan-check`` and ``make
 top-scan-check``).
 
@@ -426,15 +444,10 @@ The figures above hold within the limits below.
   every partition-to-SRAM path are estimates. So are power and IR drop,
   which rest on the assumed SRAM power of section 6.
 * Sign-off's DRC drew 200 of the top's 1,000 windows of 10 um and 36 of the
-  partition's 50 (runs E7 and P14). The rest are drawn by ``make
+  partition's 50 (runs C17 and P14). The rest are drawn by ``make
   drc-coverage``, which runs the same check with further seeds. It drew
   all 50 of the partition's windows (run C11, whose partition equals
-  C14's), with stock markers only, and 789 of the top's 1,000 over 18
-  draws on run C13's top (whose GDS equals C14's but for dates), with
-  stock markers only. 211 of the top's windows have not been drawn, 71 of
-  them in the top's own logic and channels and 117 mostly inside a
-  partition, where the top's wires over it are not checked
-  (``runs/c14_signoff.rst``, section 5).
+  C17's), with stock markers only. At the top, sign-off's draw and seeds 1 to 10 on run C16's top (whose GDS equals C17's but for dates) drew 649 of the 1,000 windows, with stock markers only; 351 have not been drawn on this top (``runs/c17_signoff.rst``, section 6). Release 1.0's top had 789 drawn over 18 draws.
 * The kit has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
   every cell pin and holds each cell's layout to its library's, with no
   device extracted. At the top the partition is traced to its pins and not

@@ -146,7 +146,7 @@ Seeds 7 to 17 were drawn beside it with the command that the target runs
 (``signoff run signoff/ttb_top.toml --only drc --seed N -j 3``, three or
 four at a time), and ``make drc-coverage DRC_LEVEL=ttb_top
 DRC_MINUTES=0`` then tabulated all 18 draws
-(``runs/excerpts/drc_coverage_ttb_top.txt``):
+(``runs/excerpts/drc_coverage_ttb_top_c13.txt``):
 
 =========================  =======  ====  =======  ==============  ======
 Draw                       Windows  New   Minutes  Stock markers   Status

@@ -140,6 +140,19 @@ C15     both       make signoff at 2f9e420 in a    not run    not run    not run
                    fresh clone; stopped in the
                    partition's detailed route
                    when the machine was replaced
+C16     both       make signoff at 2f9e420 in a    +47.7      0          +5.0 (FF)    0            0 router   584,533 um    ``c17_signoff.rst``
+                   fresh clone, 3 h 4 min;         (signoff)             (signoff)                             wire
+                   partition SIGNOFF FAIL (faults:
+                   stage-time script stopped on
+                   the fast view's early log),
+                   top FAIL on levels only; all
+                   own checks pass
+C17     both       make signoff at 0f4fcdf in a    +47.7      0          +5.0 (FF)    0            0 router   584,533 um    ``c17_signoff.rst``
+                   fresh clone, 3 h 7 min; both    (signoff)             (signoff)                             wire
+                   levels SIGNOFF PASS, all own
+                   checks pass; partition
+                   --release PASS; databases
+                   equal C16's
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

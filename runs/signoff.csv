@@ -20,16 +20,16 @@ ttb_top,bench_cycles_per_crossing,25
 ttb_top,bench_release_to_bank_cycles,29
 ttb_top,bench_traffic_end_ns,96926
 ttb_top,bench_traffic_start_ns,94078
-ttb_top,cell_area_um2,4307.46
+ttb_top,cell_area_um2,4356.56
 ttb_top,core_area_um2,96164.4
 ttb_top,die_area_um2,97653.9
 ttb_top,excepted_endpoints,280
 ttb_top,exceptions,13
-ttb_top,hold_slack_ns,0.007198
+ttb_top,hold_slack_ns,0.005016
 ttb_top,max_delays_ns,0.9
 ttb_top,period_ns,1
-ttb_top,power_mw,164.014
-ttb_top,setup_slack_ns,0.045808
+ttb_top,power_mw,164.008
+ttb_top,setup_slack_ns,0.047729
 ttb_top,synth_cells,20196
 ttb_top,timed_endpoints,31452
-ttb_top,wire_length_um,586705
+ttb_top,wire_length_um,584533

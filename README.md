@@ -7,78 +7,85 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing, runs C13 and C14 (the same layout)](runs/ttb_top_routed.png)
+![Top after routing and its ECO, run C17 (the same layout as C16)](runs/c17_top_routed.png)
 
-The run of record is C14 (`runs/c14_signoff.rst`): one
+The run of record is C17 (`runs/c17_signoff.rst`): one
 `make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
-`150513e` with an empty build folder, from 02:47 to 06:02 UTC (3 h
-15 min), without a stop or an edit, ending with status 0. Both levels
-gave SIGNOFF PASS in it (partition 28 checks, top 30 checks), and every
-own check passed (flat timing, Gray buses, targets, scan shift of both
-levels, top LVS, four-state reset, model check, gated clocks). On its
-results `signoff run --release` passed at both levels (partition 29
-checks, top 31 checks, record 19 of 19 at each). **Both levels
-are signed off on run C14.** C14 built the same chip as run C13, the
-first to sign both levels off (`runs/c13_signoff.rst`): the partition's
-databases are equal at every stage, the top's up to the tree, and from
-the top's global route on its databases differ only in an internal
-order, while the final DEF, netlists, SPEF and GDS are the same bytes bar
-dates and every sign-off figure but the simulation time is equal. Release
-1.0 is the annotated tag `v1.0` on commit `7eadeb4`, whose design,
-constraints and flow are those of `150513e` (that commit only names the
-release in this README) (`doc/release_notes.rst`). The open items are
-listed below.
+`0f4fcdf` with an empty build folder, from 12:00 to 15:08 UTC
+(3 h 7 min), without a stop or an edit, ending with status 0. Both
+levels gave SIGNOFF PASS in it (partition 28 checks, top 30 checks), and
+every own check passed (flat timing, Gray buses, targets, scan shift of
+both levels, top LVS, four-state reset, model check, gated clocks). On
+its results `signoff run --release` passed at both levels (partition 29 checks, top 31 checks, record 19 of 19 at each),
+and `make view-agreement` passed. **Both levels are signed off on run
+C17.** C17 is the first run of record whose partition fast view takes
+its clock-to-output arcs from the early path (run V2,
+`runs/v2_early_arcs.rst`), so that the view reads hold from a partition
+at most 3.2 ps over flat timing, where C14's read up to 20.7 ps. Its
+partition equals C14's at every stage; its top differs from the tree
+step on, which reads that view. Run C16 built the same chip at
+`2f9e420` and failed only on the project's stage-time script, which
+stopped on the new view session's log (`runs/c17_signoff.rst`,
+section 2). Release 1.0 is the annotated tag `v1.0` on commit
+`7eadeb4`, built as run C14 (`doc/release_notes.rst`); C17's design and
+constraints are those of 1.0, its top's layout is not. The open items
+are listed below.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Figures come from the run of record C14 (`runs/c14_signoff.rst`, the
-make at commit `150513e` and the `--release` runs and hand-off on its
-results) unless the row names another run; run C13 gave the same figures.
+Figures come from the run of record C17 (`runs/c17_signoff.rst`, the
+make at commit `0f4fcdf` and the `--release` runs, view agreement and
+hand-off on its results) unless the row names another run; run C16 gave
+the same figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C14 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C17 |
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C14 |
-| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.75% lines, 99.19% branches | top sign-off of C14 |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C17 |
+| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.75% lines, 99.19% branches | top sign-off of C17 |
 | Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | partition sign-off and `--release` of C14 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C14; `signoff run signoff/ttb_pair.toml --release` on C14 |
-| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C14 (every stage equal to P14, C12 and C13) |
-| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | partition sign-off of C14 |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | partition sign-off and `--release` of C17 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C17; `signoff run signoff/ttb_pair.toml --release` on C17 |
+| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C17 (every stage equal to P14, C12, C13 and C17) |
+| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | partition sign-off of C17 |
 | Partition hold, FF | 0 or more | +5.9 ps | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C14 |
-| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C14 (its excerpt equals `runs/excerpts/gray_bus_c13.txt` line for line) |
-| Partition static IR drop | 1.0% | 0.40% | partition sign-off of C14 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C14; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C14's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
-| Partition utilization | 58% within 2 points | 59.5% routed | partition sign-off of C14 |
-| SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.2% (top, 28,346 cells) | `make targets` on C14 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C14 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C14 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions (32 and 33 of 2,776 flops, 34 of 81) | `make scan-shift` and `make top-scan-check` on C14 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 444.3 ps, 89.0 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C14 |
-| Boundary paths, flat | 0 or more | +6.6 ps setup (SS, `scan_in[22]` to a partition's scan input, func), +8.9 ps hold (FF, partition to SRAM data pin) | same run |
-| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.6 ps setup (SS), +5.9 ps hold (FF, inside a partition), func and shift | same run |
-| Top router violations | 0 | 0 after 6 passes of the base route and 5 of the ECO's; global route without overflow | run C14 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C14; `signoff run signoff/ttb_top.toml --release` on C14 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows); 789 of 1,000 windows over 18 draws, stock markers only | top sign-off of C14; `make drc-coverage DRC_LEVEL=ttb_top` on C13, whose top GDS equals C14's bar dates |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 28,346 cells and 31,280 nets | top sign-off of C14; `make top-lvs` on C14 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offset, 0.25 ps) | `make -j3 handoff` on C14 |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C14 |
-| Top clock-pin slew, TT | 60 ps | 53.7 ps, every register pin | same run |
-| Top setup, SS | 0 or more | +45.8 ps func, +298.3 ps shift | same run |
-| Top hold, FF | 0 or more | +7.2 ps | same run |
+| Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C17 |
+| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C17 (its excerpt equals `runs/excerpts/gray_bus_c13.txt` line for line) |
+| Partition static IR drop | 1.0% | 0.40% | partition sign-off of C17 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C17; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C17's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
+| Partition utilization | 58% within 2 points | 59.5% routed | partition sign-off of C17 |
+| SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.0% (top, 29,043 cells) | `make targets` on C17 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C17 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C17 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions (32 and 33 of 2,776 flops, 34 of 81) | `make scan-shift` and `make top-scan-check` on C17 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 432.5 ps, 85.8 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C17 |
+| Boundary paths, flat | 0 or more | +19.2 ps setup (SS, `scan_in[30]` to a partition's scan input, func), +17.1 ps hold (FF, partition to SRAM data pin), +23.7 ps hold into a partition | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +19.2 ps setup (SS), +5.0 ps hold (FF, the top's corner turn to a bank address pin), func and shift | same run |
+| Top router violations | 0 | 0 after 7 passes of the base route and 7 of the ECO's; global route without overflow | run C17 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C17; `signoff run signoff/ttb_top.toml --release` on C17 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows); 649 of 1,000 windows over 11 draws, stock markers only | top sign-off of C17; `make drc-coverage DRC_LEVEL=ttb_top` on C16, whose top GDS equals C17's bar dates |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 29,043 cells and 24 macros, 31,977 nets matched | top sign-off of C17; `make top-lvs` on C17 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offsets; top func setup at SS +47.01 ps against +47.73 ps) | `make -j3 handoff` on C17 |
+| Partition view against flat timing | within a few ps | hold at FF from a partition +1.9 ps median, -0.9 to +3.2 ps over flat on all 896 outputs; setup at SS -11.0 to -3.6 ps | `make view-agreement` on C16 (`runs/excerpts/view_agreement_c16.txt`), whose databases equal C17's (the top's global-route file alone differs, in an internal order) |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C17 |
+| Top clock-pin slew, TT | 60 ps | 55.1 ps, every register pin | same run |
+| Top setup, SS | 0 or more | +47.7 ps func, +298.3 ps shift | same run |
+| Top hold, FF | 0 or more | +5.0 ps | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
 | Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
 | Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 19 of 20 | same run |
 
 ## Open items
 
-- The run of record C14 is one uninterrupted `make signoff` from a fresh
-  clone; the top's `--release` run and the hand-off ran on its results
-  after the make, as separate commands. `signoff/pending` is gone:
-  nothing is listed as a known miss.
+- The run of record C17 is one uninterrupted `make signoff` from a fresh
+  clone; the `--release` runs, the view agreement and the hand-off ran
+  on its results after the make, as separate commands. `signoff/pending`
+  is gone: nothing is listed as a known miss. Run C16 failed its
+  partition's sign-off on the project's stage-time script (the fault
+  `stage_log_cut` found the script stopping on the new fast-view
+  session's log), fixed in `0f4fcdf` (`runs/c17_signoff.rst`, section 2).
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
@@ -101,42 +108,43 @@ results) unless the row names another run; run C13 gave the same figures.
   36 of the partition's 50. `make drc-coverage` drew all 50 of the
   partition's over seven draws, with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`, run C11, whose partition
-  equals C14's at every stage). At the top 18 draws (sign-off's own and
-  seeds 1 to 17, about 35 min each at 3 jobs) drew 789 of the 1,000
-  windows, all with stock markers only (`runs/excerpts/drc_coverage_ttb_top.txt`).
-  211 windows have not been drawn: 71 in the top's own logic and
-  channels, 117 mostly inside a partition (whose inside the partition's
-  own draws cover, but not the top's wires over it), 21 mostly over an
-  SRAM and 2 on an SRAM's edge. The seeds draw unevenly, later seeds
-  bringing about 20 new windows each (`runs/c14_signoff.rst`, section 5).
-  Its window locator was rewritten after it put two of C13's window
-  files in one grid cell: a window is now the 10 um cell that leaves out
-  the fewest of its file's shapes within 1 um, and the runner-up must
-  leave out four times as many; a self-test on two made-up windows, one
-  of them split over two cells, runs first.
-- Hold margins are thin: +5.9 ps at FF in the partition, +7.2 ps at FF in
-  the top's sign-off, and in flat timing +5.9 ps over the whole chip
-  (inside a partition) and +8.9 ps from a partition to an SRAM data pin
-  (C13 and C14). The partition's Liberty view reads hold from a partition about
-  9 ps more than flat timing at FF, because the model has one
-  clock-to-output arc, from the late path (run V1,
-  `runs/v1_partition_view.rst`). The post-route ECO keeps a 22 ps margin
-  for those endpoints, and hold across the boundary is judged by flat
-  timing. Whole-chip setup in flat timing is +6.6 ps at SS, on the path
-  from the port `scan_in[22]` to a partition's scan input in func mode.
+  equals C17's at every stage). The top of C17 is a new layout (its tree
+  and later stages differ from C14's): on it, or on C16's whose GDS is the same bar dates, sign-off's draw and seeds 1 to 10 (about 40 to 55 min each at 3 jobs, at low priority beside the runs) drew 649 of the 1,000 windows, every draw with stock markers only (`runs/excerpts/drc_coverage_ttb_top.txt`); 351 have not been drawn on this top.
+  On C13's top (the layout of release 1.0) 18 draws had drawn 789 of
+  the 1,000 windows, all with stock markers only
+  (`runs/c14_signoff.rst`, section 5). The window locator puts a window
+  in the 10 um cell that leaves out the fewest of its file's shapes
+  within 1 um, with the runner-up leaving out four times as many; a
+  self-test on two made-up windows, one of them split over two cells,
+  runs first.
+- Hold margins are thin: +5.9 ps at FF in the partition, +5.0 ps at FF
+  in the top's sign-off (the top's own corner-turn address register to a
+  bank's address pin, not a partition path), and in flat timing +5.0 ps
+  over the whole chip (the same path) and +17.1 ps from a partition to
+  an SRAM data pin (C14: +8.9 ps). The partition's fast view now reads
+  hold from a partition at most 3.2 ps over flat timing (median 1.9 ps,
+  `make view-agreement`, `runs/c17_signoff.rst`, section 5); C14's view
+  read up to 20.7 ps over (run V2). The post-route ECO still keeps its
+  22 ps hold margin for endpoints reached from a partition, sized for
+  the old view; the top has 697 more cells than C14's, and how they
+  divide between that margin and the view was not measured. Residues of
+  the views, each from the Liberty model's single arc: hold at SS from a
+  partition reads 22.4 ps over flat (median; the slow view's arcs are
+  late ones), setup at FF 8.5 ps over, and the check arcs into a
+  partition are nominal (setup up to 107.5 ps over flat at SS, hold up
+  to 66.1 ps under); hold across the boundary is judged by flat timing.
 - Repeatability: the partition gives equal databases at every stage on
-  runs P14, C3, C8, C9, C11, C12, C13 and C14, at 6 and 12 threads. The
-  top gave equal databases through the tree step on C9, C12, C13 and C14
-  (`b2e29894`). From the top's global route on, C14's database files
-  differ from C13's (the global route's by 8 bytes, two lists of object
-  numbers in another order), though dumps of every instance, net, guide,
-  access point, pin and property are equal, the detailed-route logs are
-  equal pass for pass, and the final DEF, netlists, SPEF and GDS are the
+  runs P14, C3, C8, C9, C11, C12, C13, C14, C16 and C17, at 6 and 12
+  threads. The top gave equal databases through the tree step on C9,
+  C12, C13 and C14 (`b2e29894`), and on C16 and C17 (`2bc8c076`, on the
+  new fast view); C17's databases equal C16's at every stage but the global route's file, which differs in an internal order as C14's did from C13's, and its detailed route, ECO, final DEF, netlists and database are the same bytes (`runs/c17_signoff.rst`, section 3). From the top's global route on, C14's
+  database files differ from C13's (two lists of object numbers in
+  another order) while the final DEF, netlists, SPEF and GDS are the
   same bytes bar dates (`runs/c14_signoff.rst`, section 3). Which
   internal table the lists belong to, and why their order changes, was
   not found.
 - The post-route ECO routes every signal net again (about 25 min in
-  C13 and C14). An ECO that keeps the wires of the nets it does not change routed
+  C13 and C14, 23 min in C16). An ECO that keeps the wires of the nets it does not change routed
   777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
   and is not in the flow (commit `3027dc4`, run E9,
   `runs/e9_incremental_eco.rst`).
