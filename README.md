@@ -26,9 +26,10 @@ partition equals C14's at every stage; its top differs from the tree
 step on, which reads that view. Run C16 built the same chip at
 `2f9e420` and failed only on the project's stage-time script, which
 stopped on the new view session's log (`runs/c17_signoff.rst`,
-section 2). Release 1.0 is the annotated tag `v1.0` on commit
-`7eadeb4`, built as run C14 (`doc/release_notes.rst`); C17's design and
-constraints are those of 1.0, its top's layout is not. The open items
+section 2). Release 1.1 is the annotated tag `v1.1`, whose views are
+C17's; release 1.0 is the tag `v1.0` on commit `7eadeb4`, built as run
+C14, with the same design and constraints and another top layout
+(`doc/release_notes.rst`). The open items
 are listed below.
 
 ## Targets and results
