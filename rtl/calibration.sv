@@ -23,6 +23,7 @@ module calibration (
 
     logic [63:0]  lookup_word;
     logic [8:0]   range_limit [3];
+    logic [7:0]   range_pedestal;
     logic [7:0]   range_cut;
     logic         range_missing;
     logic         product_missing;
@@ -33,9 +34,11 @@ module calibration (
     // ------------------------------------------------------------------------
     // A range limit holds pedestal + T, so that the range compares the raw
     // count in parallel with the pedestal subtraction. T = 0 gives limit 0,
-    // which no raw count is below.
+    // which no raw count is below. The subtraction takes the pedestal from
+    // the same cycle as the limits, so that a ring sees one pedestal.
     always_ff @(posedge clk) begin
-        lookup_word <= lookup_data;
+        lookup_word    <= lookup_data;
+        range_pedestal <= pedestal;
         for (int j = 0; j < 3; j++) begin
             if (thresholds[8*j +: 8] == 8'd0)
                 range_limit[j] <= 9'd0;
@@ -98,7 +101,7 @@ module calibration (
         assign entry = lookup_word[16*range +: 16];
 
         always_ff @(posedge clk) begin
-            range_energy     <= (raw < pedestal) ? 8'd0 : raw - pedestal;
+            range_energy     <= (raw < range_pedestal) ? 8'd0 : raw - range_pedestal;
             range_gain       <= entry[15:6];
             range_offset     <= entry[5:0];
             range_saturated  <= !missing && (raw == 8'd255);
