@@ -214,9 +214,11 @@ any order and alone. A usual start-up is this:
    ``ELASTIC_DEPTH - 4`` = 12 words.
 5. Start ``crossing_marker``, one pulse every 25 core cycles.
 
-The first release after a core reset takes its crossing number from the
-lanes, and the lanes are on time from the crossing after it. What each
-reset does alone, as seen at the pins, is listed below.
+The first release after a core reset at which a partition is ready takes its
+crossing number from the partitions, and the lanes are on time from the
+crossing after it. A release before that carries the previous number plus 1
+(1 after the reset), with every lane late. What each reset does alone, as
+seen at the pins, is listed below.
 
 +-----------------------+------------------------------------------------------------------+
 | Reset                 | Effect of this reset alone                                       |
@@ -465,11 +467,12 @@ The figures above hold within the limits below.
 * Equivalence of the final netlists was proved with ``scan_en`` at 0 only.
 * Sign-off checks the structure of each clock-domain crossing, and the
   testbench its Gray coding and the stability of the held data.
-* The crossing-number vote needs the lanes of most partitions to show their
-  header about 17 cycles or more before the release. Otherwise the chip can
-  settle one crossing behind its lanes until the next resynchronization
-  (section 5.2 of the block specification), so the release offset must
-  leave that margin.
+* The crossing-number vote takes ``pair_ready`` and ``pair_crossing`` as the
+  partitions drove them in partition cycle -7, so it needs the lanes of most
+  partitions to have their header at the buffer head by partition cycle -8.
+  Otherwise the chip can settle one crossing behind its lanes until the
+  next resynchronization (section 5.2 of the block specification), so the
+  release offset must leave that margin.
 * Writing ``release_offset`` in traffic stops releases until 127 cycles
   after the last one and then resynchronizes, which costs at most one
   crossing.

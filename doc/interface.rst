@@ -13,7 +13,8 @@ Foyer-TTB Interface
 The ports of ``ttb_top`` are listed below by interface. ``p`` and ``k`` run
 from 0 to 7. Every input, clocks included, is taken as driven by
 ``BUFx4_ASAP7_75t_L``, and every output drives 10 fF. Port budgets count from
-the mean clock arrival at the registers.
+the mean clock arrival at the registers, except the lane inputs, which count
+from the lane clock's edge at the pin.
 
 +------------------------------------------+-----+----------------+--------------+------------------+
 | Port                                     | Dir | Clock          | Budget       | Edge             |
@@ -83,7 +84,10 @@ registers sit at the partition edge and drive the SRAM pins directly.
 | ``core_clk``                                | in  | core clock                                      | inner |
 +---------------------------------------------+-----+-------------------------------------------------+-------+
 | ``core_rst``                                | in  | synchronous core reset, active high, from the   | inner |
-|                                             |     | top                                             |       |
+|                                             |     | top, registered at the partition's edge, so the |       |
+|                                             |     | partition takes ``release`` and configuration   |       |
+|                                             |     | accesses from the second cycle in which         |       |
+|                                             |     | ``core_rst`` is 0                               |       |
 +---------------------------------------------+-----+-------------------------------------------------+-------+
 | ``release``, ``release_crossing[11:0]``     | in  | release pulse and its crossing number           | inner |
 +---------------------------------------------+-----+-------------------------------------------------+-------+
@@ -173,6 +177,11 @@ as listed below.
 | at the release                             | cycle 0, and late otherwise. A late lane gives missing towers for    |
 |                                            | that crossing only.                                                  |
 +--------------------------------------------+----------------------------------------------------------------------+
+| Header whose crossing number is damaged    | That crossing is late on the lane, with missing towers, and its      |
+| (its CRC word then fails)                  | words are dropped. The lane is on time from the next header on. No   |
+|                                            | crossing carries another crossing's words (section 4.4 of the        |
+|                                            | specification gives the keep rule and its limits).                   |
++--------------------------------------------+----------------------------------------------------------------------+
 | Release and a lane that stops mid-crossing | Each word has a latest cycle. A lane that misses it gives missing    |
 |                                            | towers for the rest of the crossing, and its partner goes on.        |
 +--------------------------------------------+----------------------------------------------------------------------+
@@ -194,7 +203,9 @@ as listed below.
 |                                            | it locks again and shows the header of a released crossing.          |
 +--------------------------------------------+----------------------------------------------------------------------+
 | Core reset alone, in traffic               | Frames in progress stop. Lanes keep their lock. The first release    |
-|                                            | after the reset takes its crossing number from the partitions.       |
+|                                            | after the reset at which a partition is ready takes its crossing     |
+|                                            | number from the partitions. A release before that carries the        |
+|                                            | previous number plus 1 (1 after the reset), with every lane late.    |
 +--------------------------------------------+----------------------------------------------------------------------+
 | Partition counter written in the cycle of  | The counter is cleared and the event counted, so it reads 1.         |
 | an event it counts (``em_crc_errors`` to   |                                                                      |
@@ -207,9 +218,14 @@ as listed below.
 | ``lane_state`` written in the cycle of a   | The overflow bit stays set.                                          |
 | buffer overflow                            |                                                                      |
 +--------------------------------------------+----------------------------------------------------------------------+
-| Noise cut, pedestal, threshold or          | The new value is used from the cycle after the write, so the rings   |
-| ``had_veto`` written during a crossing     | calibrated before it keep the old value and those after it take the  |
-|                                            | new one. A crossing can mix both.                                    |
+| Noise cut, pedestal, threshold or          | A register written at the partition pins in cycle ``w`` holds the    |
+| ``had_veto`` written during a crossing     | new value from cycle ``w + 2``. A ring that enters calibration in    |
+|                                            | cycle ``F`` (``D(k) + 1`` for ring ``2k-2`` and ``D(k) + 2`` for     |
+|                                            | ring ``2k-1``, section 4.5 of the specification) takes the           |
+|                                            | thresholds and the pedestal from the register in cycle ``F - 1``,    |
+|                                            | the noise cut in cycle ``F`` and ``had_veto`` in cycle ``F + 4``.    |
+|                                            | Each ring is wholly old or wholly new for each register, and a       |
+|                                            | crossing can mix both.                                               |
 +--------------------------------------------+----------------------------------------------------------------------+
 | ``lane_enable`` written during a crossing  | The crossing in progress is not changed. The lanes are judged with   |
 |                                            | the new value from the next release, and ``pair_ready`` follows it   |

@@ -230,7 +230,9 @@ entry index is ``(b - B0) mod ELASTIC_DEPTH``, and the fill is
 
 A word arriving at a full buffer is dropped, together with every following
 word up to the next header, and the lane's overflow flag is set in the next
-status word.
+status word. The write side counts the words in the ``ELASTIC_DEPTH``
+entries. The word in the head register does not count, and an entry copied
+into it is free for the write side two to three lane cycles later.
 
 The buffer is emptied whenever either side is in reset, by a four-phase
 exchange of a request and an acknowledge in each direction, each through a
@@ -283,25 +285,65 @@ the crossing read as missing. A late lane gives missing towers, which
 calibrate to exactly 0 with the missing bit set (section 4.6), and its partner
 lane is processed normally.
 
-A late lane drops every word at its head, headers included, until the head is
-a header that is newer than the last ``release_crossing``, that is, a header
-``h`` with ``(h - release_crossing) mod 4096`` between 1 and 2047. That header
-is kept for its own release. A healthy lane that is late once therefore loses
-only that crossing.
+A late lane drops every word at its head, headers included, except a newer
+header, which it keeps for its own release. A header ``h`` is newer when
+``(h - release_crossing) mod 4096`` is between 1 and 2047. A header's number
+is used before its crossing's CRC word arrives, so a damaged number must
+neither hold a lane for the crossings up to that number nor put one
+crossing's words under another's number. A newer header is therefore kept
+only in these cases:
+
+* its number is one more than that of the header before it at the head, kept
+  or dropped;
+* no header was at the head from cycle 0 of the release before the last up
+  to the last release's cycle 0, as when the lane has paused after a lane
+  reset or a gap in its traffic;
+* it is at most ``KEEP_AHEAD`` releases ahead of ``release_crossing``, it
+  reached the head after the last release's cycle 0, and the lane was on
+  time, or was not both enabled and locked, at the release before the last.
+
+A header once kept stays kept while it is newer. ``KEEP_AHEAD`` is
+``ceil(ELASTIC_DEPTH / 10)``, which is 2 at the depth of 16 and the most that
+a lane's header can lead its own release with the skew of section 4.2. A
+healthy lane that is late once therefore loses only that crossing. A header
+whose number is damaged is dropped with its crossing's words, so that
+crossing is late on the lane, and the lane is on time from the next header
+on. With one fault at a time, a crossing never carries another crossing's
+words.
+
+The keep rule has two known limits:
+
+* On a lane that leads its release by more than about one crossing, a
+  crossing whose header was not written (a bad framing byte, section 3.3)
+  also costs the next crossing. The next header then stands at the head in
+  cycle 0 of the lost crossing's release and is out of sequence.
+* A damaged number one to ``KEEP_AHEAD`` crossings ahead of
+  ``release_crossing`` can still be kept and taken when the lane is already
+  late as the header reaches its head (from a missed word, for example).
+  This needs two faults at once.
+
+A late lane drops the word at its head in the cycle after the word reaches
+it, so one word every second cycle, and drops nothing in cycle 0, where the
+head is judged. A header that reaches the head in the cycle before cycle 0 is
+therefore on time when it is the header of ``release_crossing``.
 
 Until the first release after a core reset, and whenever 32 cycles pass
 without a release (as while the grid is stopped by an offset write), each
-lane drops every word that reaches its head, headers included, so that no
-stale crossing waits in the buffer. The first release after that finds every
-lane late, and each lane is on time from the next header on.
+lane is in drop mode. It drops the word at its head in every cycle but cycle
+0, headers included, so that no stale crossing waits in the buffer. The
+first release after that finds every lane late, except a lane whose header
+of ``release_crossing`` reaches its head in that release's cycle 0, and each
+lane is on time from the next header on.
 
 Each lane keeps the crossing number of the last header that reached its head,
 kept or dropped, and from it the crossing it expects next: the header at its
 head, one more than a header that a release took, or a dropped header's own
 number. ``pair_ready`` is 1 when at least one lane is enabled and locked,
 every such lane has a header at its head or has had one there since the
-previous release (or since the core reset), and these lanes expect the same
-crossing, which is given on ``pair_crossing``. Both are registered outputs.
+previous release's cycle 0, that cycle included (or since the core reset),
+and these lanes expect the same crossing, which is given on
+``pair_crossing``. Both are registered from the buffer heads of the cycle
+before, and a lane's lock reaches them through a two-stage synchronizer.
 
 4.5 Word schedule and latency
 -----------------------------
@@ -512,43 +554,45 @@ is otherwise ignored. The grid keeps releases exactly 25 cycles apart, which
 the bank rotation (section 6.2) relies on. The release never waits for a
 lane.
 
-Writing ``release_offset`` stops the grid. Markers are then ignored until 127
-cycles after the last release, when every frame of the old grid has finished
-its bank reads, and the next marker starts the grid again with the new
-offset. The lanes may keep sending meanwhile: the partitions drain them
-(section 4.4), and the vote at the restart loses one crossing.
+Writing ``release_offset`` stops the grid. Markers are then ignored, and not
+counted in ``marker_slips``, until 127 cycles after the last release, when
+every frame of the old grid has finished its bank reads, and the next marker
+starts the grid again with the new offset. The lanes may keep sending
+meanwhile: the partitions drain them (section 4.4), and the vote at the
+restart loses one crossing.
 
 Each release carries a crossing number. After a core reset, after a write of
 ``release_offset`` or of ``control`` bit 0, and after two crossings in a row
 in which all 16 lanes were late, deskew control is unsynchronized. The status
 of a crossing arrives after the next release, so this last case takes effect
-at the third release. At a release in that
-state it takes the crossing number shown by the most partitions with
-``pair_ready`` = 1, the lowest-numbered partition winning a tie, and becomes
-synchronized. The vote is taken from registers about five cycles old. With no
-partition ready the release carries the previous number plus 1 and the state
-is unchanged. When synchronized, each release carries the previous number
-plus 1.
+at the third release. At a release in that state it takes the crossing number
+shown by the most partitions with ``pair_ready`` = 1, the lowest-numbered
+partition winning a tie, and becomes synchronized. With no partition ready the
+release carries the previous number plus 1 and the state is unchanged. When
+synchronized, each release carries the previous number plus 1.
 
 A partition's ``pair_crossing`` is the crossing that its lanes expect next.
-Where the lanes were dropping every word, as before the first release, that
-is the header that was dropped last, so the voted release finds the lanes
-late and they are on time from the next crossing. A resynchronization
-therefore loses at most one crossing, which is why one all-late crossing
-alone does not desynchronize. The vote needs the lanes of most partitions to
-show their header about 17 cycles or more before the release. Lanes closer
-to the release than that vote for the crossing they dropped last, one behind
-the lanes, and when such partitions are the most, or no partition is ready,
-the chip can settle one crossing behind its lanes until the next
-resynchronization. The release offset must therefore leave that margin.
+Where the lanes were dropping every word, as before the first release, that is
+the header that was dropped last, so the voted release finds the lanes late,
+except a lane whose header of the voted crossing reaches its head in that
+release's cycle 0, and they are on time from the next crossing. A
+resynchronization therefore loses at most one crossing, which is why one
+all-late crossing alone does not desynchronize. The vote takes ``pair_ready``
+and ``pair_crossing`` as the partitions drove them in partition cycle -7, so
+it needs the lanes of most partitions to have their header at the buffer head
+by partition cycle -8. Lanes closer to the release than that vote for the
+crossing they dropped last, one behind the lanes, and when such partitions are
+the most, or no partition is ready, the chip can settle one crossing behind
+its lanes until the next resynchronization. The release offset must therefore
+leave that margin.
 
 ``pair_ready`` is monitored as the partitions saw it in their cycle 0 of each
 release. A release at which any partition was not ready is counted in
 ``late_releases``, and the ready partitions are kept in ``ready_mask``.
 
 When a resynchronization moves the crossing number, a frame still going out
-on the port of the new crossing is cut without its trailer, and the new frame
-starts on time.
+on the port of the new crossing is cut at the release of the new crossing,
+without its trailer, and the new frame starts on time.
 
 6 Output
 ========
@@ -674,12 +718,13 @@ other               reads 0, writes are ignored
 The ring station passes each access to the core through ``config_bridge``, a
 four-phase handshake with a level request and a level acknowledge, each
 through a two-stage synchronizer. The ring side holds address, data and write
-flag stable while its request is up. After either side's reset both sides
-wait until request and acknowledge are both low, so a reset never issues,
-repeats or loses an access silently. While the core domain is in reset, or
-its reset state is still passing the synchronizer, the station answers every
-request with status 1 (refused) and issues no access. A lookup write that was
-in progress when the core reset began may have been performed.
+flag stable while its request is up. After either side's reset both sides wait
+until request and acknowledge are both low, so a reset never issues, repeats
+or loses an access silently. From at most 4 core cycles and 3 ring cycles
+after ``core_rst_n`` falls until at most 4 core cycles and 3 ring cycles after
+it rises, the station answers every request with status 1 (refused) and issues
+no access. A lookup write that was in progress when the core reset began may
+have been performed.
 
 The core side drives the configuration bus to the partitions, lookups and
 top registers. Every access gets exactly one ``cfg_rvalid`` from its target,
@@ -886,6 +931,15 @@ Commit     Change                              Reason
 8451c3d    ``elastic_buffer.sv``: pointer      the top's gate-level simulation fired them
            assertions start after the first    from a random start, before the first
            clear                               clear (run R6, ``runs/t_r8_port_band.rst``)
+e98b7ef    ``calibration.sv``: pedestal        a pedestal written in traffic mixed two
+           registered beside the range limits  calibrations in one ring (partition bench,
+                                               test ``pedestal_write``; run C18,
+                                               ``runs/c18_signoff.rst``)
+e98b7ef    ``lane_deskew.sv``: a late lane     one bit error in a header's crossing
+           keeps a header only when its        number held a lane and delivered an old
+           number is in sequence, after a      crossing under a later number (partition
+           pause, or near and the lane         bench, test ``header_error``; run C18)
+           healthy
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section

@@ -324,6 +324,35 @@ module pair_tb;
     // Results against the reference model
     // ========================================================================
 
+    // Slots with a register written during the crossing: the partition
+    // cycle in which the write was at the pins, and the settings before it
+    int             split_cycle    [int];
+    pair_settings_t split_settings [int];
+
+    // Partition cycle in which ring r enters calibration
+    function automatic int ring_entry(int ring);
+        return word_cycle(ring / 2 + 1) + 1 + ring % 2;
+    endfunction
+
+    // A write at the pins in cycle w holds from cycle w + 2, and a ring takes
+    // the pedestal and thresholds in the cycle before it enters calibration
+    function automatic bank_words_t expected_bank(pair_release entry, int em, int had, lookup_page_t page);
+        bank_words_t earlier;
+        bank_words_t later;
+        int          slot;
+        slot  = entry.record.slot;
+        later = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
+                                em, had, entry.record.settings[0], page);
+        if (!split_cycle.exists(slot))
+            return later;
+        earlier = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
+                                 em, had, split_settings[slot], page);
+        for (int ring = 0; ring < RINGS; ring++)
+            if (ring_entry(ring) - 1 < split_cycle[slot] + 2)
+                later[ring / 2][32 * (ring % 2) +: 32] = earlier[ring / 2][32 * (ring % 2) +: 32];
+        return later;
+    endfunction
+
     function automatic void check_result(pair_release entry);
         logic [10:0]  masks [2];
         logic [1:0]   late;
@@ -352,8 +381,7 @@ module pair_tb;
                 late            = {had < 10, em < 10};
                 crc             = {had == 10 && lane_bad_crc(1, entry.crossing), em == 10 && lane_bad_crc(0, entry.crossing)};
                 expected_status = status_word(crc, late, 2'b11, entry.overflow);
-                expected_words  = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
-                                                  em, had, entry.record.settings[0], page);
+                expected_words  = expected_bank(entry, em, had, page);
                 if (entry.words === expected_words && entry.status === expected_status) begin
                     found = 1'b1;
                     observed_progress[lane_slot_key(0, entry.record.slot)] = em;
@@ -378,8 +406,7 @@ module pair_tb;
             late            = {had < 10, em < 10};
             crc             = {had == 10 && lane_bad_crc(1, entry.crossing), em == 10 && lane_bad_crc(0, entry.crossing)};
             expected_status = status_word(crc, late, 2'b11, entry.overflow);
-            expected_words  = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
-                                              em, had, entry.record.settings[0], page);
+            expected_words  = expected_bank(entry, em, had, page);
             fail($sformatf("slot %0d crossing %0d matches no allowed case; nearest: progress em %0d had %0d",
                            entry.record.slot, entry.crossing, em, had));
             if (entry.status !== expected_status)
@@ -554,6 +581,94 @@ module pair_tb;
             fail($sformatf("only %0d releases checked", results_checked));
     endtask
 
+    // ========================================================================
+    // Runs in steady traffic
+    // ========================================================================
+
+    // Both lanes on time, a release every slot with the lanes' own numbers
+    task automatic start_steady(int last_slot);
+        lane_lead[0] = 11.0;
+        lane_lead[1] = 12.0;
+        marker_origin    = cycle + 260;
+        stream_last_slot = last_slot;
+        for (int lane = 0; lane < 2; lane++) begin
+            lane_first_slot[lane] = -3;
+            lane_first_word[lane] = $urandom_range(1, 9);
+        end
+        for (int slot = 0; slot <= last_slot; slot++)
+            release_number[slot] = slot_number(slot);
+        for (int lane = 0; lane < 2; lane++)
+            lane_activity[lane] = LANE_STREAM;
+    endtask
+
+    task automatic finish_steady(int last_slot);
+        wait_for(cycle0_edge(last_slot) + LAST_CYCLE + 2);
+        for (int lane = 0; lane < 2; lane++)
+            lane_activity[lane] = LANE_OFF;
+        cfg_expect(PAIR_EM_CRC, 16'(crc_count[0]), "em_crc_errors");
+        cfg_expect(PAIR_HAD_CRC, 16'(crc_count[1]), "had_crc_errors");
+        cfg_expect(PAIR_EM_LATE, 16'(late_count[0]), "em_late");
+        cfg_expect(PAIR_HAD_LATE, 16'(late_count[1]), "had_late");
+        cfg_expect(PAIR_LANE_STATE, 16'h0003, "lane_state");
+        if (results_checked < last_slot - 2)
+            fail($sformatf("only %0d releases checked", results_checked));
+    endtask
+
+    // Pedestal written in traffic, at the pins in several cycles of a
+    // crossing: every ring must take the old or the new pedestal whole
+    task automatic run_pedestal_write();
+        int          last_slot      = 24;
+        int          slots      [4] = '{6, 10, 14, 18};
+        int          cycles     [4] = '{3, 4, 9, 16};
+        logic [15:0] values     [4] = '{16'h1420, 16'h0A0C, 16'h1E04, 16'h0512};
+        primitives_t primitives [2];
+
+        cfg_write_register(PAIR_PEDESTAL, 16'h0A0C);
+        for (int word = 0; word < 256; word++) begin
+            lookup[0][word]         = {$urandom(), $urandom(), $urandom(), $urandom()};
+            lookup_written[0][word] = 1'b1;
+        end
+
+        // The same raw counts, 20 to 79, in every crossing
+        for (int lane = 0; lane < 2; lane++)
+            for (int tower = 0; tower < TOWERS; tower++)
+                primitives[lane][tower] = {7'd0, 1'($urandom_range(0, 1)), 8'($urandom_range(20, 79))};
+        for (int lane = 0; lane < 2; lane++)
+            for (int slot = -3; slot <= last_slot + 1; slot++)
+                directed_primitives[lane_slot_key(lane, slot)] = primitives[lane];
+
+        number_origin = 1 + 8 * $urandom_range(20, 200);
+        start_steady(last_slot);
+        foreach (slots[index]) begin
+            wait_for(cycle0_edge(slots[index]) + cycles[index] - 1);
+            split_cycle[slots[index]]    = cycles[index];
+            split_settings[slots[index]] = settings[0];
+            cfg_write_register(PAIR_PEDESTAL, values[index]);
+        end
+        finish_steady(last_slot);
+    endtask
+
+    // One bit error in the EM header's crossing number: that crossing is
+    // late on the EM lane, and every later one on time with its own words
+    task automatic run_header_error();
+        int damaged   = 8;
+        int last_slot = damaged + 36;
+
+        for (int word = 0; word < 256; word++) begin
+            lookup[0][word]         = {$urandom(), $urandom(), $urandom(), $urandom()};
+            lookup_written[0][word] = 1'b1;
+        end
+
+        // Number bit 5 clear in the damaged crossing, so that it reads 32 ahead
+        number_origin = 1 + 8 * $urandom_range(20, 200);
+        while (slot_number(damaged)[5])
+            number_origin += 8;
+        slot_mode[lane_slot_key(0, damaged)] = SLOT_BAD_NUMBER;
+        allow_progress(0, damaged, PROGRESS_LATE);
+        start_steady(last_slot);
+        finish_steady(last_slot);
+    endtask
+
     task automatic wait_for(longint edge_number);
         while (cycle < edge_number)
             @(negedge core_clk);
@@ -588,7 +703,9 @@ module pair_tb;
         wait_for(40);
 
         case (test_name)
-            "boundary": run_boundary();
+            "boundary":       run_boundary();
+            "pedestal_write": run_pedestal_write();
+            "header_error":   run_header_error();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -53,6 +53,7 @@ package ttb_bench_pkg;
     localparam int SLOT_IDLE       = 1;
     localparam int SLOT_BAD_CRC    = 2;
     localparam int SLOT_BAD_HEADER = 3;
+    localparam int SLOT_BAD_NUMBER = 4;
 
     lane_activity_t lane_activity   [LANES];
     int             lane_first_slot [LANES];
@@ -208,8 +209,12 @@ package ttb_bench_pkg;
         logic [11:0]     number;
         bit              bad;
         number = slot_number(slot);
-        bad    = lane_slot_mode(lane, slot) == SLOT_BAD_CRC;
-        words  = build_crossing(number, slot_primitives(lane, slot), bad);
+        bad    = lane_slot_mode(lane, slot) inside {SLOT_BAD_CRC, SLOT_BAD_NUMBER};
+        words  = build_crossing(number, slot_primitives(lane, slot), lane_slot_mode(lane, slot) == SLOT_BAD_CRC);
+
+        // Number bit 5 flipped after the CRC word was formed over the true header
+        if (lane_slot_mode(lane, slot) == SLOT_BAD_NUMBER)
+            words[0][49] = !words[0][49];
         if (lane_slot_mode(lane, slot) == SLOT_BAD_HEADER)
             words[0][63:56] = FRAMING_BYTE ^ 8'h01;
         else if (lane_slot_mode(lane, slot) != SLOT_IDLE) begin
