@@ -325,9 +325,11 @@ module pair_tb;
     // ========================================================================
 
     // Slots with a register written during the crossing: the partition
-    // cycle in which the write was at the pins, and the settings before it
+    // cycle in which the write was at the pins, and the settings before and
+    // after it
     int             split_cycle    [int];
-    pair_settings_t split_settings [int];
+    pair_settings_t split_before   [int];
+    pair_settings_t split_after    [int];
 
     // Partition cycle in which ring r enters calibration
     function automatic int ring_entry(int ring);
@@ -341,12 +343,13 @@ module pair_tb;
         bank_words_t later;
         int          slot;
         slot  = entry.record.slot;
-        later = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
-                                em, had, entry.record.settings[0], page);
         if (!split_cycle.exists(slot))
-            return later;
+            return pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
+                                   em, had, entry.record.settings[0], page);
         earlier = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
-                                 em, had, split_settings[slot], page);
+                                  em, had, split_before[slot], page);
+        later   = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
+                                  em, had, split_after[slot], page);
         for (int ring = 0; ring < RINGS; ring++)
             if (ring_entry(ring) - 1 < split_cycle[slot] + 2)
                 later[ring / 2][32 * (ring % 2) +: 32] = earlier[ring / 2][32 * (ring % 2) +: 32];
@@ -641,9 +644,10 @@ module pair_tb;
         start_steady(last_slot);
         foreach (slots[index]) begin
             wait_for(cycle0_edge(slots[index]) + cycles[index] - 1);
-            split_cycle[slots[index]]    = cycles[index];
-            split_settings[slots[index]] = settings[0];
+            split_cycle[slots[index]]  = cycles[index];
+            split_before[slots[index]] = settings[0];
             cfg_write_register(PAIR_PEDESTAL, values[index]);
+            split_after[slots[index]]  = settings[0];
         end
         finish_steady(last_slot);
     endtask
@@ -659,12 +663,16 @@ module pair_tb;
             lookup_written[0][word] = 1'b1;
         end
 
-        // Number bit 5 clear in the damaged crossing, so that it reads 32 ahead
+        // Number bit 5 clear in the first damaged crossing, so that it reads
+        // 32 ahead. The origin is 1 mod 8, so the number of slot 31 is even
+        // and reads one ahead with bit 0 set, and that of slot 36 has bit 1
+        // clear and reads two ahead with it set.
         number_origin = 1 + 8 * $urandom_range(20, 200);
         while (slot_number(damaged)[5])
             number_origin += 8;
-        slot_mode[lane_slot_key(0, damaged)] = SLOT_BAD_NUMBER;
-        allow_progress(0, damaged, PROGRESS_LATE);
+        damage_number(0, damaged, 5);
+        damage_number(1, 31, 0);
+        damage_number(0, 36, 1);
         start_steady(last_slot);
         finish_steady(last_slot);
     endtask

@@ -61,6 +61,7 @@ package ttb_bench_pkg;
     real            lane_lead       [LANES];
     real            lead_override   [longint];
     int             slot_mode       [longint];
+    int             number_flip     [longint];
     bit             marker_skipped  [longint];
 
     int  stream_last_slot = 1000000;
@@ -212,9 +213,10 @@ package ttb_bench_pkg;
         bad    = lane_slot_mode(lane, slot) inside {SLOT_BAD_CRC, SLOT_BAD_NUMBER};
         words  = build_crossing(number, slot_primitives(lane, slot), lane_slot_mode(lane, slot) == SLOT_BAD_CRC);
 
-        // Number bit 5 flipped after the CRC word was formed over the true header
+        // One crossing-number bit flipped (bit 5 unless set otherwise) after
+        // the CRC word was formed over the true header
         if (lane_slot_mode(lane, slot) == SLOT_BAD_NUMBER)
-            words[0][49] = !words[0][49];
+            words[0][44 + (number_flip.exists(lane_slot_key(lane, slot)) ? number_flip[lane_slot_key(lane, slot)] : 5)] ^= 1'b1;
         if (lane_slot_mode(lane, slot) == SLOT_BAD_HEADER)
             words[0][63:56] = FRAMING_BYTE ^ 8'h01;
         else if (lane_slot_mode(lane, slot) != SLOT_IDLE) begin
@@ -497,6 +499,13 @@ package ttb_bench_pkg;
 
     function automatic void allow_progress(int lane, int slot, logic [10:0] mask);
         progress_override[lane_slot_key(lane, slot)] = mask;
+    endfunction
+
+    // A header whose number has bit 'flip' inverted: its crossing is late
+    function automatic void damage_number(int lane, int slot, int flip);
+        slot_mode[lane_slot_key(lane, slot)]   = SLOT_BAD_NUMBER;
+        number_flip[lane_slot_key(lane, slot)] = flip;
+        allow_progress(lane, slot, PROGRESS_LATE);
     endfunction
 
     // A lane disabled in every possible enable value is late; one enabled in

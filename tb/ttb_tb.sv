@@ -1218,6 +1218,12 @@ module ttb_tb;
         // phase is both. A write of any value clears the count.
         marker_skipped[40] = 1'b1;
         marker_skipped[84] = 1'b1;
+
+        // One bit error in a header's crossing number, upward by 32 and by
+        // one (the number of an odd slot is even): that crossing is late on
+        // the lane and the next one on time
+        damage_number(5, 45, 5);
+        damage_number(10, 61, 0);
         start_traffic(last_slot);
         extra_markers.push_back(marker_edge(30) + 11);
         extra_markers.push_back(marker_edge(84) + 6);
