@@ -22,30 +22,16 @@ module calibration (
 );
 
     logic [63:0]  lookup_word;
-    logic [8:0]   range_limit [3];
-    logic [7:0]   range_pedestal;
     logic [7:0]   range_cut;
     logic         range_missing;
     logic         product_missing;
     logic         scaled_missing;
 
     // ------------------------------------------------------------------------
-    // Lookup register and range limits
+    // Lookup register
     // ------------------------------------------------------------------------
-    // A range limit holds pedestal + T, so that the range compares the raw
-    // count in parallel with the pedestal subtraction. T = 0 gives limit 0,
-    // which no raw count is below. The subtraction takes the pedestal from
-    // the same cycle as the limits, so that a ring sees one pedestal.
-    always_ff @(posedge clk) begin
-        lookup_word    <= lookup_data;
-        range_pedestal <= pedestal;
-        for (int j = 0; j < 3; j++) begin
-            if (thresholds[8*j +: 8] == 8'd0)
-                range_limit[j] <= 9'd0;
-            else
-                range_limit[j] <= {1'b0, pedestal} + {1'b0, thresholds[8*j +: 8]};
-        end
-    end
+    always_ff @(posedge clk)
+        lookup_word <= lookup_data;
 
     // Ring flags
     always_ff @(posedge clk) begin
@@ -61,6 +47,7 @@ module calibration (
     // ------------------------------------------------------------------------
     for (genvar t = 0; t < 2; t++) begin : g_tower
         logic [7:0]   raw;
+        logic [7:0]   above_pedestal;
         logic [1:0]   range;
         logic [15:0]  entry;
 
@@ -84,15 +71,18 @@ module calibration (
         logic         scaled_fine_grain;
         logic [10:0]  sum;
 
-        // Pedestal and range
-        assign raw = primitives[t][7:0];
+        // Pedestal and range, from one cycle's register values, so that a
+        // register written in traffic reaches a ring whole. A threshold of 0
+        // leaves its range unused.
+        assign raw            = primitives[t][7:0];
+        assign above_pedestal = (raw < pedestal) ? 8'd0 : raw - pedestal;
 
         always_comb begin
-            if ({1'b0, raw} < range_limit[0])
+            if (above_pedestal < thresholds[7:0])
                 range = 2'd0;
-            else if ({1'b0, raw} < range_limit[1])
+            else if (above_pedestal < thresholds[15:8])
                 range = 2'd1;
-            else if ({1'b0, raw} < range_limit[2])
+            else if (above_pedestal < thresholds[23:16])
                 range = 2'd2;
             else
                 range = 2'd3;
@@ -101,7 +91,7 @@ module calibration (
         assign entry = lookup_word[16*range +: 16];
 
         always_ff @(posedge clk) begin
-            range_energy     <= (raw < range_pedestal) ? 8'd0 : raw - range_pedestal;
+            range_energy     <= above_pedestal;
             range_gain       <= entry[15:6];
             range_offset     <= entry[5:0];
             range_saturated  <= !missing && (raw == 8'd255);

@@ -337,7 +337,7 @@ module pair_tb;
     endfunction
 
     // A write at the pins in cycle w holds from cycle w + 2, and a ring takes
-    // the pedestal and thresholds in the cycle before it enters calibration
+    // the pedestal and thresholds in the cycle in which it enters calibration
     function automatic bank_words_t expected_bank(pair_release entry, int em, int had, lookup_page_t page);
         bank_words_t earlier;
         bank_words_t later;
@@ -351,7 +351,7 @@ module pair_tb;
         later   = pair_bank_words(lane_words_of(0, entry.crossing), lane_words_of(1, entry.crossing),
                                   em, had, split_after[slot], page);
         for (int ring = 0; ring < RINGS; ring++)
-            if (ring_entry(ring) - 1 < split_cycle[slot] + 2)
+            if (ring_entry(ring) < split_cycle[slot] + 2)
                 later[ring / 2][32 * (ring % 2) +: 32] = earlier[ring / 2][32 * (ring % 2) +: 32];
         return later;
     endfunction
