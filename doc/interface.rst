@@ -222,8 +222,8 @@ as listed below.
 | ``had_veto`` written during a crossing     | new value from cycle ``w + 2``. A ring that enters calibration in    |
 |                                            | cycle ``F`` (``D(k) + 1`` for ring ``2k-2`` and ``D(k) + 2`` for     |
 |                                            | ring ``2k-1``, section 4.5 of the specification) takes the           |
-|                                            | thresholds and the pedestal from the register in cycle ``F - 1``,    |
-|                                            | the noise cut in cycle ``F`` and ``had_veto`` in cycle ``F + 4``.    |
+|                                            | pedestal, the thresholds and the noise cut from the registers in     |
+|                                            | cycle ``F``, and ``had_veto`` in cycle ``F + 4``.                    |
 |                                            | Each ring is wholly old or wholly new for each register, and a       |
 |                                            | crossing can mix both.                                               |
 +--------------------------------------------+----------------------------------------------------------------------+

@@ -931,15 +931,17 @@ Commit     Change                              Reason
 8451c3d    ``elastic_buffer.sv``: pointer      the top's gate-level simulation fired them
            assertions start after the first    from a random start, before the first
            clear                               clear (run R6, ``runs/t_r8_port_band.rst``)
-e98b7ef    ``calibration.sv``: pedestal        a pedestal written in traffic mixed two
-           registered beside the range limits  calibrations in one ring (partition bench,
-                                               test ``pedestal_write``; run C18,
-                                               ``runs/c18_signoff.rst``)
 e98b7ef    ``lane_deskew.sv``: a late lane     one bit error in a header's crossing
            keeps a header only when its        number held a lane and delivered an old
            number is in sequence, after a      crossing under a later number (partition
-           pause, or near and the lane         bench, test ``header_error``; run C18)
-           healthy
+           pause, or near and the lane         bench, test ``header_error``; runs C18
+           healthy                             and C19, ``runs/c19_signoff.rst``)
+02bfa17    ``calibration.sv``: the range       a pedestal written in traffic mixed two
+           compares the count above the        calibrations in one ring (partition bench,
+           pedestal with the thresholds, in    test ``pedestal_write``); the first
+           place of registered limits          repair, a pedestal copy beside the limits
+                                               (``e98b7ef``), left the partition at 60.7%
+                                               utilization (run C18)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
