@@ -673,7 +673,25 @@ module pair_tb;
         damage_number(0, damaged, 5);
         damage_number(1, 31, 0);
         damage_number(0, 36, 1);
+
+        // A lane late at every release from slot 12 to 17 (its headers reach
+        // the head after cycle 0), whose header of slot 15 reads one ahead:
+        // it follows a late release, so it is not kept
+        for (int slot = 12; slot <= 17; slot++)
+            lead_override[lane_slot_key(1, slot)] = 3.0;
+        ramp_after(1, 17, 3.0);
+        damage_number(1, 15, 0);
+
+        // The EM lane disabled for the release of slot 21, and the header of
+        // slot 22 not written: the header of slot 23 is out of sequence but
+        // follows a release at which the lane was not enabled, so it is kept
+        slot_mode[lane_slot_key(0, 22)] = SLOT_BAD_HEADER;
+
         start_steady(last_slot);
+        wait_for(cycle0_edge(20) + 5);
+        cfg_write_register(PAIR_LANE_ENABLE, 16'd2);
+        wait_for(cycle0_edge(21) + 5);
+        cfg_write_register(PAIR_LANE_ENABLE, 16'd3);
         finish_steady(last_slot);
     endtask
 
