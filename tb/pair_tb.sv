@@ -674,13 +674,17 @@ module pair_tb;
         damage_number(1, 31, 0);
         damage_number(0, 36, 1);
 
-        // A lane late at every release from slot 12 to 17 (its headers reach
-        // the head after cycle 0), whose header of slot 15 reads one ahead:
-        // it follows a late release, so it is not kept
+        // Each lane late at every release for six slots (its headers reach
+        // the head after cycle 0), with one header reading one ahead: it
+        // follows a late release, so it is not kept
         for (int slot = 12; slot <= 17; slot++)
             lead_override[lane_slot_key(1, slot)] = 3.0;
         ramp_after(1, 17, 3.0);
         damage_number(1, 15, 0);
+        for (int slot = 24; slot <= 29; slot++)
+            lead_override[lane_slot_key(0, slot)] = 3.0;
+        ramp_after(0, 29, 3.0);
+        damage_number(0, 27, 0);
 
         // The EM lane disabled for the release of slot 21, and the header of
         // slot 22 not written: the header of slot 23 is out of sequence but
