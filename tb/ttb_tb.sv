@@ -1224,6 +1224,17 @@ module ttb_tb;
         // the lane and the next one on time
         damage_number(5, 45, 5);
         damage_number(10, 61, 0);
+
+        // In partition 0: a header reading one ahead at its own release, and
+        // each lane late at every release for six slots with one header
+        // reading one ahead, which must not be taken at the next release
+        damage_number(1, 47, 0);
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int slot = 60 + 10 * lane; slot <= 65 + 10 * lane; slot++)
+                lead_override[lane_slot_key(lane, slot)] = 3.0;
+            ramp_after(lane, 65 + 10 * lane, 3.0);
+            damage_number(lane, 63 + 10 * lane, 0);
+        end
         start_traffic(last_slot);
         extra_markers.push_back(marker_edge(30) + 11);
         extra_markers.push_back(marker_edge(84) + 6);
