@@ -117,6 +117,10 @@ top-final: top-inputs
 #                        get a clock buffer of their own: the clock check's
 #                        60 ps at the typical corner read 69.5 ps at the slow
 #                        one on run R11 for 61.8 ps, about 1.12 times
+#   TOP_ECO_RING_CLOCK_SLEW the same for the ring clock's registers, whose
+#                        pins moved most when the ECO routed again (run
+#                        C19: 60.4 ps at TT after it on a pin found under
+#                        60 ps at SS before it)
 #   TOP_ECO_CLOCK_BUFFER that buffer
 #   TOP_ECO_CLOCK_SPAN   pins of one net further apart than this (um) get
 #                        a buffer each
@@ -134,7 +138,7 @@ top-final: top-inputs
 #                        take in the clock balance
 TOP_ECO_DIRS    = $(foreach dir,logs objects reports results,$(TOP_WORK)/$(dir)/asap7/ttb_top/eco)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ttb_top/eco
-TOP_ECO_VARS    = TOP_ECO_SLEW_LIMIT=320 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_CLOCK_SLEW=60 \
+TOP_ECO_VARS    = TOP_ECO_SLEW_LIMIT=320 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_CLOCK_SLEW=60 TOP_ECO_RING_CLOCK_SLEW=50 \
                   TOP_ECO_CLOCK_SPAN=20 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PARTITION_HOLD_MARGIN=22 \
                   TOP_ECO_SETUP_FLOOR=100 TOP_ECO_EARLY_CLOCK=25 \
                   TOP_ECO_EARLY_BUFFER=BUFx2_ASAP7_75t_L \

@@ -64,6 +64,7 @@ set slew_find       [expr { $slew_limit * (100.0 - $::env(TOP_ECO_SLEW_MARGIN)) 
 set hold_margin     $::env(TOP_ECO_HOLD_MARGIN)
 set setup_floor     $::env(TOP_ECO_SETUP_FLOOR)
 set clock_slew      $::env(TOP_ECO_CLOCK_SLEW)
+set ring_clock_slew $::env(TOP_ECO_RING_CLOCK_SLEW)
 set slew_buffer     $::env(TOP_ECO_SLEW_BUFFER)
 set hold_buffer     $::env(TOP_ECO_HOLD_BUFFER)
 
@@ -196,10 +197,22 @@ proc is_clock_net { net } {
 # buffer's input and the pins see short stubs. On run R11 the ring clock's
 # leaf buffers stood 114 um from their registers at the die's west edge;
 # a larger leaf buffer (run E4) left its pins over the limit.
+# The ring clock's registers stand at the die's west edge on long leaf
+# wires, and routing every net again moved one of them from under the
+# limit to 60.4 ps at TT on run C19, so they are found with a larger
+# margin (TOP_ECO_RING_CLOCK_SLEW).
+set ring_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock ring_clk -clock_pins] {
+  dict set ring_clock_pins [get_full_name $pin] 1
+}
 set clock_groups [dict create]
 foreach pin [get_pins -quiet -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
-  if { $slew <= $clock_slew } {
+  set limit $clock_slew
+  if { [dict exists $ring_clock_pins [get_full_name $pin]] } {
+    set limit $ring_clock_slew
+  }
+  if { $slew <= $limit } {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
