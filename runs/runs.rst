@@ -153,6 +153,23 @@ C17     both       make signoff at 0f4fcdf in a    +47.7      0          +5.0 (F
                    checks pass; partition
                    --release PASS; databases
                    equal C16's
+C18     both       make signoff from e98b7ef       +41.5      0          +4.4 (FF)    not run      not run    2,589.1 um2   ``c19_signoff.rst``
+                   (RTL repairs), then b35812c;    (pair)                (pair)                                partition
+                   partition SIGNOFF FAIL (faults:                                                             cells
+                   utilization 60.7%); stopped in
+                   the top's global route
+C19     both       make signoff at 02bfa17 in a    +25.4      0          +8.3 (FF)    0            0 router   2,511.3 um2   ``c19_signoff.rst``
+                   fresh clone (range compare      (pair)                (pair)                                partition
+                   from one cycle's registers);                                                                cells
+                   partition SIGNOFF PASS and
+                   --release PASS; top FAIL on
+                   clock-pin slew (60.4 ps at TT,
+                   2 ring-clock pins); stopped
+C20     both       make signoff at 114cc94 in      +39.7      0          +2.1 (FF)    0            0 router   585,144 um    ``c19_signoff.rst``
+                   C19's build (top ECO again,     (signoff)             (signoff)                             wire
+                   ring clock pins from 50 ps);
+                   both levels SIGNOFF PASS,
+                   partition --release PASS
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

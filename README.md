@@ -7,56 +7,60 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing and its ECO, run C17 (the same layout as C16)](runs/c17_top_routed.png)
+![Top after routing and its ECO, run C20](runs/c20_top_routed.png)
 
-The run of record is C17 (`runs/c17_signoff.rst`): one
-`make -j2 signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
-`0f4fcdf` with an empty build folder, from 12:00 to 15:08 UTC
-(3 h 7 min), without a stop or an edit, ending with status 0. Both
-levels gave SIGNOFF PASS in it (partition 28 checks, top 30 checks), and
-every own check passed (flat timing, Gray buses, targets, scan shift of
-both levels, top LVS, four-state reset, model check, gated clocks). On
-its results `signoff run --release` passed at both levels (partition 29 checks, top 31 checks, record 19 of 19 at each),
-and `make view-agreement` passed. **Both levels are signed off on run
-C17.** C17 is the first run of record whose partition fast view takes
-its clock-to-output arcs from the early path (run V2,
-`runs/v2_early_arcs.rst`), so that the view reads hold from a partition
-at most 3.2 ps over flat timing, where C14's read up to 20.7 ps. Its
-partition equals C14's at every stage; its top differs from the tree
-step on, which reads that view. Run C16 built the same chip at
-`2f9e420` and failed only on the project's stage-time script, which
-stopped on the new view session's log (`runs/c17_signoff.rst`,
-section 2). Release 1.1 is the annotated tag `v1.1`, whose views are
-C17's; release 1.0 is the tag `v1.0` on commit `7eadeb4`, built as run
-C14, with the same design and constraints and another top layout
-(`doc/release_notes.rst`). The open items
-are listed below.
+The run of record is C20 (`runs/c19_signoff.rst`): `make -j2 signoff
+SIGNOFF_FLAGS=--record` at commit `114cc94`, in the clone and build
+folder of run C19, which had built both levels from synthesis at
+`02bfa17` from an empty build folder; every flow stage of C19 was kept by
+its checksum but the top's post-route ECO, which ran again with the
+ring clock's new slew setting. Both levels gave SIGNOFF PASS in C20
+(partition 28 checks, top 30 checks), and the partition's `signoff run
+--release` passed (29 checks, record 19 of 19). **Both levels pass
+sign-off on C20.** At this landing the make's own checks (flat timing,
+Gray buses, targets, scan shift, top LVS, four-state reset, model check,
+gated clocks, view agreement), the top's `--release` run and the
+hand-off were still running on C20's results; the rows below that name
+C17 give C17's figures, of the layout before the repairs.
+
+C19 and C20 carry two repairs of the RTL, each with a test of the
+partition bench that fails on the RTL before it: a pedestal written in
+traffic now reaches every ring whole (`pedestal_write`; the calibration's
+range compares the count above the pedestal with the thresholds), and a
+late lane keeps a header only when its crossing number can be trusted,
+so that one bit error in a header's number makes only its own crossing
+late (`header_error`; section 4.4 of the specification gives the rule
+and its two known limits). The first repair of the pedestal (run C18)
+left the partition at 60.7% utilization against 58 +- 2 and was
+replaced. The top's bench checks damaged headers in its workload run.
+Release 1.1 (tag `v1.1`, run C17) and release 1.0 (tag `v1.0`, run C14)
+hold the RTL before these repairs (`doc/release_notes.rst`). The open
+items are listed below.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Figures come from the run of record C17 (`runs/c17_signoff.rst`, the
-make at commit `0f4fcdf` and the `--release` runs, view agreement and
-hand-off on its results) unless the row names another run; run C16 gave
-the same figures.
+Figures come from the run of record C20 (`runs/c19_signoff.rst`, the
+make at commit `114cc94` and the runs on its results) unless the row
+names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C17 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C20 |
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C17 |
-| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.75% lines, 99.19% branches | top sign-off of C17 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench; at a release survivors 10, 19 and 90 | partition sign-off and `--release` of C17 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C17; `signoff run signoff/ttb_pair.toml --release` on C17 |
-| Partition cells | 23,000 planned | 14,148 (synthesis), 15,182 (routed) | run C17 (every stage equal to P14, C12, C13 and C17) |
-| Partition setup, SS | 0 or more | +37.4 ps func, +383.6 ps shift | partition sign-off of C17 |
-| Partition hold, FF | 0 or more | +5.9 ps | same run |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C20 |
+| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.76% lines, 99.20% branches | top sign-off of C20 |
+| Mutants, top draw | 85% and 70% | 28 of 30, 19 of 20 (survivors 2, 12 and 104) | same run |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench (survivor 10); at a release, where only the top's bench counts, 27 of 30 and 19 of 20 (survivors 10, 17, 20 and 90) | partition sign-off of C20 and its `--release` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20; `signoff run signoff/ttb_pair.toml --release` on C20 |
+| Partition cells | 23,000 planned | 13,743 (synthesis, 3,172 flops), 15,031 (routed) | run C19 (C20 keeps its databases) |
+| Partition setup, SS | 0 or more | +25.4 ps func (a ring's range compare), +372.5 ps shift | partition sign-off of C20 |
+| Partition hold, FF | 0 or more | +8.3 ps (`release_crossing` into the deskew) | same run |
 | Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C17 |
 | Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C17 (its excerpt equals `runs/excerpts/gray_bus_c13.txt` line for line) |
-| Partition static IR drop | 1.0% | 0.40% | partition sign-off of C17 |
+| Partition static IR drop | 1.0% | 0.33% | partition sign-off of C20 |
 | Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C17; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C17's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
-| Partition utilization | 58% within 2 points | 59.5% routed | partition sign-off of C17 |
+| Partition utilization | 58% within 2 points | 58.9% routed (C18's first repair: 60.7%, missed) | `make targets` on C20 |
 | SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.0% (top, 29,043 cells) | `make targets` on C17 |
 | Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C17 |
 | Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C17 |
@@ -64,29 +68,36 @@ the same figures.
 | core_clk insertion and skew, whole chip | 590 ps, 100 ps | 432.5 ps, 85.8 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C17 |
 | Boundary paths, flat | 0 or more | +19.2 ps setup (SS, `scan_in[30]` to a partition's scan input, func), +17.1 ps hold (FF, partition to SRAM data pin), +23.7 ps hold into a partition | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +19.2 ps setup (SS), +5.0 ps hold (FF, the top's corner turn to a bank address pin), func and shift | same run |
-| Top router violations | 0 | 0 after 7 passes of the base route and 7 of the ECO's; global route without overflow | run C17 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C17; `signoff run signoff/ttb_top.toml --release` on C17 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows); 649 of 1,000 windows over 11 draws, stock markers only | top sign-off of C17; `make drc-coverage DRC_LEVEL=ttb_top` on C16, whose top GDS equals C17's bar dates |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs: pass, 29,043 cells and 24 macros, 31,977 nets matched | top sign-off of C17; `make top-lvs` on C17 |
+| Top router violations | 0 | 0 after the base route (C19) and the ECO's route (C20); global route without overflow | runs C19 and C20 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; `--release` running at this landing | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C20 |
+| Top LVS | clean | pass (7 of 7 items) on C20; the top alone with black-box partitions and SRAMs (`make top-lvs`): pass on C17, 29,043 cells and 24 macros, 31,977 nets matched | top sign-off of C20; `make top-lvs` on C17 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offsets; top func setup at SS +47.01 ps against +47.73 ps) | `make -j3 handoff` on C17 |
 | Partition view against flat timing | within a few ps | hold at FF from a partition +1.9 ps median, -0.9 to +3.2 ps over flat on all 896 outputs; setup at SS -11.0 to -3.6 ps | `make view-agreement` on C16 (`runs/excerpts/view_agreement_c16.txt`), whose databases equal C17's (the top's global-route file alone differs, in an internal order) |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C17 |
-| Top clock-pin slew, TT | 60 ps | 55.1 ps, every register pin | same run |
-| Top setup, SS | 0 or more | +47.7 ps func, +298.3 ps shift | same run |
-| Top hold, FF | 0 or more | +5.0 ps | same run |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.29% VSS | top sign-off of C20 |
+| Top clock-pin slew, TT | 60 ps | 43.2 ps, every register pin (C19: 60.4 ps on two ring-clock pins) | same run |
+| Top setup, SS | 0 or more | +39.7 ps func, +296.8 ps shift | same run |
+| Top hold, FF | 0 or more | +2.1 ps (`u_bridge.lookup_staging[35]` to a lookup SRAM's write-data pin) | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
 | Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
-| Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 19 of 20 | same run |
+| Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 28 of 30 and 19 of 20 | same run |
 
 ## Open items
 
-- The run of record C17 is one uninterrupted `make signoff` from a fresh
-  clone; the `--release` runs, the view agreement and the hand-off ran
-  on its results after the make, as separate commands. `signoff/pending`
-  is gone: nothing is listed as a known miss. Run C16 failed its
-  partition's sign-off on the project's stage-time script (the fault
-  `stage_log_cut` found the script stopping on the new fast-view
-  session's log), fixed in `0f4fcdf` (`runs/c17_signoff.rst`, section 2).
+- The run of record C20 is a `make signoff` in the build folder of run
+  C19, which built both levels from an empty folder at `02bfa17`; C20
+  kept C19's flow stages by their checksums and ran the top's ECO again
+  (`runs/c19_signoff.rst`, section 1). C19's top failed only the clock
+  check: two ring-clock register pins read 60.4 ps of slew at TT against
+  60 ps, after the ECO had routed every net again. The ECO now gives the
+  ring clock's register pins their own buffer from 50 ps at SS (commit
+  `114cc94`).
+- The keep rule of a late lane has two known limits (section 4.4 of the
+  specification): a header that was not written, on a lane that leads
+  its release by more than about one crossing, also costs the next
+  crossing; and a damaged number one or two ahead can still be taken
+  when the lane is already late as that header reaches its head (two
+  faults at once).
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
@@ -202,10 +213,17 @@ The history of the flow's changes and of runs that failed is in
 
 ## RTL freeze
 
-The RTL was frozen at commit `dc8a5f6`. One change followed, with its
-reason from a report: the elastic buffer's pointer assertions start after
-the first clear (commit `8451c3d`, `runs/t_r8_port_band.rst`). The netlist
-is equivalent, and both levels were built again from it. The partition die
+The RTL was frozen at commit `dc8a5f6`. Three changes followed, each
+with its reason from a report or a failing test, listed in section 9.3
+of the specification: the elastic buffer's pointer assertions start after
+the first clear (commit `8451c3d`, `runs/t_r8_port_band.rst`; the netlist
+is equivalent); a late lane keeps a header only when its number can be
+trusted (commit `e98b7ef`); and the calibration's range compares the
+count above the pedestal with the thresholds, so that a pedestal written
+in traffic reaches each ring whole (commit `02bfa17`). The last two
+change the design, and both levels were built again from synthesis in
+run C19 (`runs/c19_signoff.rst`); they went through a new run of the
+flow, not an ECO, so no ECO script or patch belongs to them. The partition die
 is 96.768 x 47.520 um (4,598 um2) and the top die 494.100 x 197.640 um
 (97,654 um2), as derived in section 9 of the specification, within the
 die-area goals of 4,600 and 97,700 um2 in the locked limits.
