@@ -142,9 +142,10 @@ C15     both       make signoff at 2f9e420 in a    not run    not run    not run
                    when the machine was replaced
 C16     both       make signoff at 2f9e420 in a    +47.7      0          +5.0 (FF)    0            0 router   584,533 um    ``c17_signoff.rst``
                    fresh clone, 3 h 4 min;         (signoff)             (signoff)                             wire
-                   partition SIGNOFF FAIL (faults:
-                   stage-time script stopped on
-                   the fast view's early log),
+                   partition SIGNOFF FAIL
+                   (faults: stage-time script
+                   stopped on the fast view's
+                   early log),
                    top FAIL on levels only; all
                    own checks pass
 C17     both       make signoff at 0f4fcdf in a    +47.7      0          +5.0 (FF)    0            0 router   584,533 um    ``c17_signoff.rst``
@@ -155,9 +156,10 @@ C17     both       make signoff at 0f4fcdf in a    +47.7      0          +5.0 (F
                    equal C16's
 C18     both       make signoff from e98b7ef       +41.5      0          +4.4 (FF)    not run      not run    2,589.1 um2   ``c19_signoff.rst``
                    (RTL repairs), then b35812c;    (pair)                (pair)                                partition
-                   partition SIGNOFF FAIL (faults:                                                             cells
-                   utilization 60.7%); stopped in
-                   the top's global route
+                   partition SIGNOFF FAIL                                                                      cells
+                   (faults: utilization 60.7%);
+                   stopped in the top's global
+                   route
 C19     both       make signoff at 02bfa17 in a    +25.4      0          +8.3 (FF)    0            0 router   2,511.3 um2   ``c19_signoff.rst``
                    fresh clone (range compare      (pair)                (pair)                                partition
                    from one cycle's registers);                                                                cells
