@@ -35,9 +35,10 @@ changed, so both levels were built again from synthesis. Each run is a
 
 C20's partition sign-off passed (06:55), its ``--release`` passed
 (06:55 to 07:24, 29 checks, record 19 of 19), and the top's sign-off
-passed at 07:52 (30 checks). The own checks of the make, the top's
-``--release`` and the hand-off ran after that; their results are in
-section 4 when recorded.
+passed at 07:52 (30 checks), its ``--release`` from 07:52 to 08:26 (31
+checks, record 19 of 19). The make ended at 08:41 with status 2: of its
+own checks ``view-agreement`` failed (section 4) and the other eight
+passed.
 
 2 The two repairs
 =================
@@ -156,6 +157,43 @@ Top clock-pin slew, TT      55.1 ps           43.2 ps
 ECO hold buffers            292               447
 ==========================  ================  ================
 
+Own checks of the make on C20:
+
+==========================  ==========================================
+Check                       Result
+==========================  ==========================================
+``flat-timing``             pass: ``core_clk`` 452.0 ps insertion and
+                            86.2 ps skew at SS (C17 432.5, 85.8), lane
+                            clocks 221.3 ps and 41.2 ps; whole-chip
+                            setup +6.0 ps at SS (``scan_in[30]`` to a
+                            partition's scan input; C17 +19.2), hold
+                            +2.1 ps at FF; partition to SRAM hold
+                            +17.8 ps, into a partition +28.1 ps
+``view-agreement``          fail, 4 pins (below)
+``gray-bus``                pass, 32 of 32 buses, worst 119.7 ps and
+                            53.8 ps at SS, 61.5 ps and 28.2 ps at FF
+``targets``                 pass: partition 58.9%, SLVT 0% of 15,031
+                            cells; top SLVT 5.9% of 29,814 cells,
+                            outline 2.50:1, channels 2.16 um, 16 of
+                            16 SRAM pins over their own SRAM
+``top-scan-check``          pass, 5,633 scan flops on 35 chains
+``top-lvs``                 pass, 29,814 cells and 24 macros, no net
+                            or pin unmatched
+``four-state``,             pass
+``model-check``,
+``gate-clock``
+==========================  ==========================================
+
+``make view-agreement`` (``runs/excerpts/view_agreement_c20.txt``):
+hold at FF from a partition reads -2.7 to +2.5 ps over flat on all 896
+outputs (median +0.6), within the bar. Setup at SS reads -3.5 to +6.3 ps
+(median -0.4), and four pins pass the bar of +4.0 ps: ``lut_read`` of
+partitions 5, 2, 1 and 6, by +4.37, +5.41, +5.68 and +6.34 ps, with 506
+to 556 ps of setup slack in flat timing. C17's slow view read 3.6 to
+11.0 ps less than flat on every output; why this partition's view
+reads more at ``lut_read`` was not found. The miss stands in
+``signoff/pending``; flat timing, which judges the boundary, passes.
+
 The top's worst hold path at FF is the bridge's lookup staging register
 ``u_bridge.lookup_staging[35]`` to write-data pin 35 of partition 3's
 lookup SRAM, +2.1 ps, in func and shift mode.
@@ -193,7 +231,9 @@ the tool's proof did not finish within its minute.
 =============
 
 - The top's DRC drew sign-off's 200 of the 1,000 windows of this layout;
-  the other 800 were not drawn.
+  the other 800 were not drawn. The partition's drew 49 of 50 over seven
+  draws (``make drc-coverage``), stock markers only.
+- The cause of the view-agreement miss at ``lut_read``.
 - C19 and C20 were not repeated, so the repeatability of their stages
   was not compared.
 - The limits of the keep rule (section 4.4 of the specification) are

@@ -15,13 +15,15 @@ folder of run C19, which had built both levels from synthesis at
 `02bfa17` from an empty build folder; every flow stage of C19 was kept by
 its checksum but the top's post-route ECO, which ran again with the
 ring clock's new slew setting. Both levels gave SIGNOFF PASS in C20
-(partition 28 checks, top 30 checks), and the partition's `signoff run
---release` passed (29 checks, record 19 of 19). **Both levels pass
-sign-off on C20.** At this landing the make's own checks (flat timing,
-Gray buses, targets, scan shift, top LVS, four-state reset, model check,
-gated clocks, view agreement), the top's `--release` run and the
-hand-off were still running on C20's results; the rows below that name
-C17 give C17's figures, of the layout before the repairs.
+(partition 28 checks, top 30 checks), and `signoff run --release` passed
+at both (partition 29 checks, top 31 checks, record 19 of 19 at each).
+**Both levels pass sign-off on C20.** Of the own checks, eight pass (flat
+timing, Gray buses, targets, scan shift of both levels, top LVS,
+four-state reset, model check, gated clocks) and one misses: `make
+view-agreement` finds the partition's slow view reading 4.4 to 6.3 ps
+more setup than flat timing on the `lut_read` output of four partitions,
+against its bar of 4 ps, at pins with 506 ps or more of slack; the miss
+stands in `signoff/pending` and its cause was not found. The hand-off (`make -j3 handoff`) was running at this commit.
 
 C19 and C20 carry two repairs of the RTL, each with a test of the
 partition bench that fails on the RTL before it: a pedestal written in
@@ -56,24 +58,24 @@ names another run.
 | Partition cells | 23,000 planned | 13,743 (synthesis, 3,172 flops), 15,031 (routed) | run C19 (C20 keeps its databases) |
 | Partition setup, SS | 0 or more | +25.4 ps func (a ring's range compare), +372.5 ps shift | partition sign-off of C20 |
 | Partition hold, FF | 0 or more | +8.3 ps (`release_crossing` into the deskew) | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 230.5 ps, 46.2 ps (SS, all 16 lanes) | `make flat-timing` on C17 |
-| Gray bus delay and spread | 700 ps, 150 ps | 124.8 ps, 58.9 ps (SS); 64.2 ps, 33.9 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C17 (its excerpt equals `runs/excerpts/gray_bus_c13.txt` line for line) |
+| Lane clock insertion and skew | 350 ps, 80 ps | 221.3 ps, 41.2 ps (SS, all 16 lanes) | `make flat-timing` on C20 |
+| Gray bus delay and spread | 700 ps, 150 ps | 119.7 ps, 53.8 ps (SS); 61.5 ps, 28.2 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C20 |
 | Partition static IR drop | 1.0% | 0.33% | partition sign-off of C20 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on all 50 windows over seven draws, stock markers only | partition sign-off of C17; `make drc-coverage DRC_LEVEL=ttb_pair` on C11, whose partition equals C17's at every stage (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on 49 of the 50 windows of this layout over seven draws, stock markers only (window 9 not yet drawn) | partition sign-off of C20; `make drc-coverage DRC_LEVEL=ttb_pair` on C20 (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
 | Partition utilization | 58% within 2 points | 58.9% routed (C18's first repair: 60.7%, missed) | `make targets` on C20 |
-| SLVT share | 28% of cells or less | 0% (partition, 15,182 cells), 6.0% (top, 29,043 cells) | `make targets` on C17 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C17 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C17 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions (32 and 33 of 2,776 flops, 34 of 81) | `make scan-shift` and `make top-scan-check` on C17 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 432.5 ps, 85.8 ps (SS; C8 479.1 ps and 118.7 ps) | `make flat-timing` on C17 |
-| Boundary paths, flat | 0 or more | +19.2 ps setup (SS, `scan_in[30]` to a partition's scan input, func), +17.1 ps hold (FF, partition to SRAM data pin), +23.7 ps hold into a partition | same run |
-| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +19.2 ps setup (SS), +5.0 ps hold (FF, the top's corner turn to a bank address pin), func and shift | same run |
+| SLVT share | 28% of cells or less | 0% (partition, 15,031 cells), 5.9% (top, 29,814 cells) | `make targets` on C20 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C20 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C20 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` and `make top-scan-check` on C20 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 452.0 ps, 86.2 ps (SS) | `make flat-timing` on C20 |
+| Boundary paths, flat | 0 or more | +6.0 ps setup (SS, `scan_in[30]` to a partition's scan input), +17.8 ps hold (FF, partition to SRAM data pin), +28.1 ps hold into a partition | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.0 ps setup (SS), +2.1 ps hold (FF, the bridge's lookup staging register to a lookup SRAM's write-data pin), func and shift | same run |
 | Top router violations | 0 | 0 after the base route (C19) and the ECO's route (C20); global route without overflow | runs C19 and C20 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; `--release` running at this landing | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20; `signoff run signoff/ttb_top.toml --release` on C20 |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C20 |
-| Top LVS | clean | pass (7 of 7 items) on C20; the top alone with black-box partitions and SRAMs (`make top-lvs`): pass on C17, 29,043 cells and 24 macros, 31,977 nets matched | top sign-off of C20; `make top-lvs` on C17 |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 29,814 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C20 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offsets; top func setup at SS +47.01 ps against +47.73 ps) | `make -j3 handoff` on C17 |
-| Partition view against flat timing | within a few ps | hold at FF from a partition +1.9 ps median, -0.9 to +3.2 ps over flat on all 896 outputs; setup at SS -11.0 to -3.6 ps | `make view-agreement` on C16 (`runs/excerpts/view_agreement_c16.txt`), whose databases equal C17's (the top's global-route file alone differs, in an internal order) |
+| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.6 ps median, -2.7 to +2.5 ps over flat on all 896 outputs (met); setup at SS -0.4 ps median, -3.5 to +6.3 ps, **missed** on the `lut_read` output of four partitions (+4.4 to +6.3 ps, with 506 ps or more of slack in flat timing) | `make view-agreement` on C20 (`runs/excerpts/view_agreement_c20.txt`), listed in `signoff/pending` |
 | Top static IR drop | 1.5% | 1.21% VDD, 1.29% VSS | top sign-off of C20 |
 | Top clock-pin slew, TT | 60 ps | 43.2 ps, every register pin (C19: 60.4 ps on two ring-clock pins) | same run |
 | Top setup, SS | 0 or more | +39.7 ps func, +296.8 ps shift | same run |
@@ -117,35 +119,34 @@ names another run.
   router then counted M6 and M7 at over 1.5 times their capacity, and the
   detailed router did not converge (`runs/c13_signoff.rst`, section 2).
 - DRC coverage: sign-off's DRC draws 200 of the top's 1,000 windows and
-  36 of the partition's 50. `make drc-coverage` drew all 50 of the
-  partition's over seven draws, with stock markers only
-  (`runs/excerpts/drc_coverage_ttb_pair.txt`, run C11, whose partition
-  equals C17's at every stage). The top of C17 is a new layout (its tree
-  and later stages differ from C14's): on it, or on C16's whose GDS is the same bar dates, sign-off's draw and seeds 1 to 10 (about 40 to 55 min each at 3 jobs, at low priority beside the runs) drew 649 of the 1,000 windows, every draw with stock markers only (`runs/excerpts/drc_coverage_ttb_top.txt`); 351 have not been drawn on this top.
-  On C13's top (the layout of release 1.0) 18 draws had drawn 789 of
-  the 1,000 windows, all with stock markers only
-  (`runs/c14_signoff.rst`, section 5). The window locator puts a window
-  in the 10 um cell that leaves out the fewest of its file's shapes
-  within 1 um, with the runner-up leaving out four times as many; a
-  self-test on two made-up windows, one of them split over two cells,
-  runs first.
-- Hold margins are thin: +5.9 ps at FF in the partition, +5.0 ps at FF
-  in the top's sign-off (the top's own corner-turn address register to a
-  bank's address pin, not a partition path), and in flat timing +5.0 ps
-  over the whole chip (the same path) and +17.1 ps from a partition to
-  an SRAM data pin (C14: +8.9 ps). The partition's fast view now reads
-  hold from a partition at most 3.2 ps over flat timing (median 1.9 ps,
-  `make view-agreement`, `runs/c17_signoff.rst`, section 5); C14's view
-  read up to 20.7 ps over (run V2). The post-route ECO still keeps its
-  22 ps hold margin for endpoints reached from a partition, sized for
-  the old view; the top has 697 more cells than C14's, and how they
-  divide between that margin and the view was not measured. Residues of
-  the views, each from the Liberty model's single arc: hold at SS from a
-  partition reads 22.4 ps over flat (median; the slow view's arcs are
-  late ones), setup at FF 8.5 ps over, and the check arcs into a
-  partition are nominal (setup up to 107.5 ps over flat at SS, hold up
-  to 66.1 ps under); hold across the boundary is judged by flat timing.
-- Repeatability: the partition gives equal databases at every stage on
+  36 of the partition's 50. On C20's partition `make drc-coverage` drew
+  49 of the 50 over seven draws, every draw with stock markers only
+  (`runs/excerpts/drc_coverage_ttb_pair.txt`). C20's top is a new layout:
+  only sign-off's 200 windows have been drawn on it. On C17's top 649 of
+  the 1,000 windows had been drawn over 11 draws, and on C13's 789, all
+  with stock markers only (`runs/excerpts/drc_coverage_ttb_top.txt`,
+  `runs/excerpts/drc_coverage_ttb_top_c13.txt`); those layouts are not
+  C20's.
+- Own check `make view-agreement` misses on C20 (`signoff/pending`): the
+  partition's slow view reads 4.4 to 6.3 ps more setup than flat timing
+  on the `lut_read` output of partitions 1, 2, 5 and 6 (bar 4 ps), pins
+  with 506 ps or more of setup slack in flat timing. Hold at FF, the
+  reading the check was written for, agrees within -2.7 to +2.5 ps on
+  all 896 outputs. The cause was not found.
+- Hold margins are thin: +8.3 ps at FF in the partition, +2.1 ps at FF
+  in the top's sign-off and in flat timing over the whole chip (the
+  bridge's lookup staging register to a lookup SRAM's write-data pin, a
+  top path), +17.8 ps from a partition to an SRAM data pin. Whole-chip
+  setup in flat timing is +6.0 ps at SS (`scan_in[30]` to a partition's
+  scan input; C17 +19.2 ps). The post-route ECO keeps its 22 ps hold
+  margin for endpoints reached from a partition. Residues of the views,
+  each from the Liberty model's single arc: hold at SS from a partition
+  reads about 18 ps over flat (median), setup at FF about 10 ps over, and
+  the check arcs into a partition are nominal; hold across the boundary
+  is judged by flat timing.
+- Repeatability: C19 and C20, on the repaired RTL, were not repeated, so
+  their databases have no repeat to compare with. Before the repairs the
+  partition gave equal databases at every stage on
   runs P14, C3, C8, C9, C11, C12, C13, C14, C16 and C17, at 6 and 12
   threads. The top gave equal databases through the tree step on C9,
   C12, C13 and C14 (`b2e29894`), and on C16 and C17 (`2bc8c076`, on the
@@ -160,8 +161,15 @@ names another run.
   777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
   and is not in the flow (commit `3027dc4`, run E9,
   `runs/e9_incremental_eco.rst`).
-- Two mutants of the top's draw survive the bench (29 of 30 and 19 of 20
-  caught, above the bars), and one of the partition's. Survivor 12 of the
+- Three mutants of the top's draw survive the bench (28 of 30 and 19 of
+  20 caught, above the bars), and one of the partition's with its own
+  bench (at a release, where only the top's bench counts, four: 10, 17,
+  20 and 90; 20 is caught by the partition bench's `header_error`).
+  Survivor 2 of the top inverts `dropping` in the term that makes a kept
+  header stay kept in `lane_deskew`; `runs/c19_signoff.rst`, section 5,
+  argues that no input sequence shows it (a header stands a full cycle
+  at the head of a lane that is neither late nor at its release only
+  just before a drain or a due cycle that gives the same keep decision). Survivor 12 of the
   top and survivor 10 of the partition feed one elastic-buffer entry's
   clock gate an inverted clock, which stores the same word half a lane
   cycle early and shows at no port. The own check `make gate-clock`
@@ -196,10 +204,11 @@ names another run.
   partition's own bench; removing them needs a change of the frozen RTL.
 - The partition's own bench (`tb/pair_tb.sv`, an `[[extra_bench]]` of
   `signoff/ttb_pair.toml`) checks its status word and bank write port in
-  every cycle against the reference model, and catches survivors 19
-  (overflow bits) and 90 (a stray bank write after a four-cycle core
-  reset) of the partition's draw. An extra bench does not count at a
-  release, where that draw reads 28 of 30 and 19 of 20.
+  every cycle against the reference model, and catches survivors 17
+  (overflow bits), 20 (the keep rule's health term) and 90 (a stray bank
+  write after a four-cycle core reset) of the partition's draw. An extra
+  bench does not count at a release, where that draw reads 27 of 30 and
+  19 of 20 (run C20).
 - In shift mode OpenSTA with the kit's Liberty views leaves the gated
   buffer entries unclocked, so the hand-off timing compares shift mode
   without them (`doc/integration.rst`, section 10).
