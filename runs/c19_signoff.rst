@@ -184,6 +184,12 @@ Check                       Result
 ``gate-clock``
 ==========================  ==========================================
 
+``make -j3 handoff`` on C20 (08:48 to 08:56): all 18 views written and
+read back; the eight timing sessions agree with the project's timing
+within 2 ps and the reference offsets (top func setup at SS +39.88 ps on
+the hand-off views, +39.75 ps in the project's session; hold at FF
++2.10 ps in both).
+
 ``make view-agreement`` (``runs/excerpts/view_agreement_c20.txt``):
 hold at FF from a partition reads -2.7 to +2.5 ps over flat on all 896
 outputs (median +0.6), within the bar. Setup at SS reads -3.5 to +6.3 ps

@@ -23,7 +23,7 @@ four-state reset, model check, gated clocks) and one misses: `make
 view-agreement` finds the partition's slow view reading 4.4 to 6.3 ps
 more setup than flat timing on the `lut_read` output of four partitions,
 against its bar of 4 ps, at pins with 506 ps or more of slack; the miss
-stands in `signoff/pending` and its cause was not found. The hand-off (`make -j3 handoff`) was running at this commit.
+stands in `signoff/pending` and its cause was not found. `make -j3 handoff` wrote and read back every view of both levels and timed both levels on them: all 8 sessions agree with the project's timing (top func setup at SS +39.88 ps on the hand-off views against +39.75 ps).
 
 C19 and C20 carry two repairs of the RTL, each with a test of the
 partition bench that fails on the RTL before it: a pedestal written in
@@ -74,7 +74,7 @@ names another run.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20; `signoff run signoff/ttb_top.toml --release` on C20 |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C20 |
 | Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 29,814 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C20 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back; the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offsets; top func setup at SS +47.01 ps against +47.73 ps) | `make -j3 handoff` on C17 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back (LEF, Liberty and GDS of both levels, netlists in Icarus); the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offsets; top func setup at SS +39.88 ps against +39.75 ps) | `make -j3 handoff` on C20 |
 | Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.6 ps median, -2.7 to +2.5 ps over flat on all 896 outputs (met); setup at SS -0.4 ps median, -3.5 to +6.3 ps, **missed** on the `lut_read` output of four partitions (+4.4 to +6.3 ps, with 506 ps or more of slack in flat timing) | `make view-agreement` on C20 (`runs/excerpts/view_agreement_c20.txt`), listed in `signoff/pending` |
 | Top static IR drop | 1.5% | 1.21% VDD, 1.29% VSS | top sign-off of C20 |
 | Top clock-pin slew, TT | 60 ps | 43.2 ps, every register pin (C19: 60.4 ps on two ring-clock pins) | same run |
