@@ -61,7 +61,7 @@ names another run.
 | Lane clock insertion and skew | 350 ps, 80 ps | 221.3 ps, 41.2 ps (SS, all 16 lanes) | `make flat-timing` on C20 |
 | Gray bus delay and spread | 700 ps, 150 ps | 119.7 ps, 53.8 ps (SS); 61.5 ps, 28.2 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C20 |
 | Partition static IR drop | 1.0% | 0.33% | partition sign-off of C20 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on 49 of the 50 windows of this layout over seven draws, stock markers only (window 9 not yet drawn) | partition sign-off of C20; `make drc-coverage DRC_LEVEL=ttb_pair` on C20 (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on 49 of the 50 windows of this layout over 11 draws, stock markers only (window 9 drawn by none of them) | partition sign-off of C20; `make drc-coverage DRC_LEVEL=ttb_pair` on C20 (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
 | Partition utilization | 58% within 2 points | 58.9% routed (C18's first repair: 60.7%, missed) | `make targets` on C20 |
 | SLVT share | 28% of cells or less | 0% (partition, 15,031 cells), 5.9% (top, 29,814 cells) | `make targets` on C20 |
 | Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C20 |
@@ -120,7 +120,7 @@ names another run.
   detailed router did not converge (`runs/c13_signoff.rst`, section 2).
 - DRC coverage: sign-off's DRC draws 200 of the top's 1,000 windows and
   36 of the partition's 50. On C20's partition `make drc-coverage` drew
-  49 of the 50 over seven draws, every draw with stock markers only
+  49 of the 50 over 11 draws (window 9 by none), every draw with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`). C20's top is a new layout:
   only sign-off's 200 windows have been drawn on it. On C17's top 649 of
   the 1,000 windows had been drawn over 11 draws, and on C13's 789, all
