@@ -237,8 +237,8 @@ the tool's proof did not finish within its minute.
 =============
 
 - The top's DRC drew sign-off's 200 of the 1,000 windows of this layout;
-  the other 800 were not drawn. The partition's drew 49 of 50 over seven
-  draws (``make drc-coverage``), stock markers only.
+  the other 800 were not drawn. The partition's drew 49 of 50 over 11
+  draws (window 9 by none of them) (``make drc-coverage``), stock markers only.
 - The cause of the view-agreement miss at ``lut_read``.
 - C19 and C20 were not repeated, so the repeatability of their stages
   was not compared.
