@@ -5,9 +5,6 @@
 
 module lane_deskew
     import ttb_pair_pkg::*;
-#(
-    parameter int ELASTIC_DEPTH = 16
-)
 (
     input  logic                                    clk,
     input  logic                                    rst,
@@ -82,11 +79,6 @@ module lane_deskew
         endcase
     endfunction
 
-    // A late lane's header reaches its head as it arrives, at most about
-    // 2.5 x ELASTIC_DEPTH cycles before its own release, so a header more
-    // releases ahead than this cannot be the lane's own
-    localparam logic [11:0] KEEP_AHEAD = 12'((ELASTIC_DEPTH + 9) / 10);
-
     // ------------------------------------------------------------------------
     // Signals
     // ------------------------------------------------------------------------
@@ -127,13 +119,6 @@ module lane_deskew
     logic [1:0]            dropping;
     logic [1:0]            head_settled;
     logic [1:0]            head_newer;
-    logic [1:0]            head_near;
-    logic [1:0]            head_judged;
-    logic [1:0]            head_kept;
-    logic [1:0]            head_in_sequence;
-    logic [1:0]            release_ok;
-    logic [1:0]            previous_ok;
-    logic [1:0]            previous_quiet;
     logic [1:0]            drop_allowed;
     logic [1:0]            crc_error;
     logic [1:0]            late_status;
@@ -207,47 +192,23 @@ module lane_deskew
         assign due[lane]     = reading[lane] && (word_number != 4'd0);
         assign missed[lane]  = due[lane] && !word_ok[lane];
 
-        // Drop rule of a late lane. A newer header is kept when it follows
-        // the previous header in sequence, after a pause in which no header
-        // reached the head, or when it is at most KEEP_AHEAD releases ahead,
-        // reached the head after the last cycle 0, and the lane was on time
-        // (or not enabled and locked) at the release before. Once kept, it
-        // stays kept while it is newer. A header's number is used before its
-        // CRC word arrives, so a damaged one must neither hold the lane nor
-        // put one crossing's words under another number.
+        // Drop rule of a late lane. A header's number is used before its
+        // CRC word arrives, so only a newer header whose number the receiver
+        // found in sequence is kept for its own release. The CRC-error tag of
+        // a header marks one out of sequence.
         assign dropping[lane]    = release_now ? !on_time[lane] : (late[lane] || missed[lane]);
-        assign keep_header[lane] = head_header[lane] && head_newer[lane]
-                                 && (head_kept[lane] || head_in_sequence[lane] || previous_quiet[lane]
-                                     || (head_near[lane] && !head_judged[lane] && previous_ok[lane]));
+        assign keep_header[lane] = head_header[lane] && head_newer[lane] && !head_crc_error[lane];
 
-        // The keep tests are registers, taken over a head that has stood for
+        // The newer test is a register, taken over a head that has stood for
         // a cycle, so a late lane drops at most every other cycle. That is
-        // still faster than a lane writes, and it keeps the 12-bit compares
-        // out of the pop path. The sequence test is taken in the head's
-        // first cycle, while last_header still holds the header before it.
+        // still faster than a lane writes, and it keeps the 12-bit compare
+        // out of the pop path.
         always_ff @(posedge clk) begin
             head_newer[lane] <= (crossing_ahead[lane] != 12'd0) && !crossing_ahead[lane][11];
-            head_near[lane]  <= (crossing_ahead[lane] != 12'd0) && (crossing_ahead[lane] <= KEEP_AHEAD);
-            if (!head_settled[lane])
-                head_in_sequence[lane] <= (head_crossing[lane] == last_header[lane] + 12'd1);
-            if (rst) begin
-                head_settled[lane]   <= 1'b0;
-                head_judged[lane]    <= 1'b0;
-                head_kept[lane]      <= 1'b0;
-                release_ok[lane]     <= 1'b1;
-                previous_ok[lane]    <= 1'b1;
-                previous_quiet[lane] <= 1'b1;
-            end else begin
+            if (rst)
+                head_settled[lane] <= 1'b0;
+            else
                 head_settled[lane] <= head_valid[lane] && !pop[lane];
-                head_judged[lane]  <= (release_now || head_judged[lane]) && head_valid[lane] && !pop[lane];
-                head_kept[lane]    <= (head_kept[lane] || (dropping[lane] && drop_allowed[lane] && keep_header[lane]))
-                                      && head_valid[lane] && !pop[lane];
-                if (release_now) begin
-                    release_ok[lane]     <= on_time[lane] || !(lane_enable[lane] && locked[lane]);
-                    previous_ok[lane]    <= release_ok[lane];
-                    previous_quiet[lane] <= !header_seen[lane];
-                end
-            end
         end
 
         assign drop_allowed[lane] = head_settled[lane] && !release_now;

@@ -30,6 +30,11 @@ module lane_receiver
     logic [3:0]   position;
     logic         crossing_written;
     logic [31:0]  crc;
+    logic [11:0]  next_number;
+    logic         sequence_known;
+    logic [3:0]   gap_count;
+    logic [11:0]  frame_number;
+    logic         frame_header;
 
     logic         framing_byte;
     logic         first_word;
@@ -37,6 +42,9 @@ module lane_receiver
     logic         header_good;
     logic         header_written;
     logic         crc_mismatch;
+    logic [11:0]  header_number;
+    logic [11:0]  expected_number;
+    logic         in_sequence;
 
     // Input registers
     always_ff @(posedge clk) begin
@@ -111,11 +119,44 @@ module lane_receiver
 
     assign crc_mismatch = input_word[31:0] != ~crc;
 
+    // Crossing-number sequence
+    // Ten idle lane cycles between crossings stand for one crossing not
+    // sent. A crossing that passes the CRC check sets the number expected
+    // next, so a header is in sequence only with a checked header before it.
+    assign header_number   = input_word[55:44];
+    assign expected_number = next_number + 12'(gap_count == 4'd10);
+    assign in_sequence     = sequence_known && (header_number == expected_number);
+
+    always_ff @(posedge clk) begin
+        if (rst || (state == HUNT)) begin
+            sequence_known <= 1'b0;
+            gap_count      <= 4'd0;
+        end else if (input_valid) begin
+            if (first_word)
+                gap_count <= 4'd0;
+            if (last_word && frame_header && !crc_mismatch)
+                sequence_known <= 1'b1;
+        end else if (position == 4'd0) begin
+            gap_count <= (gap_count == 4'd10) ? 4'd1 : gap_count + 4'd1;
+        end
+
+        if (input_valid && first_word) begin
+            frame_number <= header_number;
+            frame_header <= header_good;
+            next_number  <= expected_number + 12'd1;
+        end else if (input_valid && last_word && frame_header && !crc_mismatch) begin
+            next_number <= frame_number + 12'd1;
+        end else if (!input_valid && (position == 4'd0) && (gap_count == 4'd10)) begin
+            next_number <= next_number + 12'd1;
+        end
+    end
+
     // Write stage
+    // On a header the CRC-error tag marks a number out of sequence.
     always_ff @(posedge clk) begin
         write_word      <= input_word;
         write_header    <= first_word;
-        write_crc_error <= last_word && crc_mismatch;
+        write_crc_error <= first_word ? !in_sequence : (last_word && crc_mismatch);
         if (rst)
             write_valid <= 1'b0;
         else

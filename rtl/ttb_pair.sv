@@ -177,7 +177,7 @@ module ttb_pair #(
     // ------------------------------------------------------------------------
     // Deskew
     // ------------------------------------------------------------------------
-    lane_deskew #(.ELASTIC_DEPTH(ELASTIC_DEPTH)) deskew (
+    lane_deskew deskew (
         .clk               (core_clk),
         .rst               (rst),
         .release_pulse     (\release ),

@@ -604,7 +604,7 @@ module pair_tb;
             lane_activity[lane] = LANE_STREAM;
     endtask
 
-    task automatic finish_steady(int last_slot);
+    task automatic finish_steady(int last_slot, int slots_without_release = 0);
         wait_for(cycle0_edge(last_slot) + LAST_CYCLE + 2);
         for (int lane = 0; lane < 2; lane++)
             lane_activity[lane] = LANE_OFF;
@@ -613,7 +613,7 @@ module pair_tb;
         cfg_expect(PAIR_EM_LATE, 16'(late_count[0]), "em_late");
         cfg_expect(PAIR_HAD_LATE, 16'(late_count[1]), "had_late");
         cfg_expect(PAIR_LANE_STATE, 16'h0003, "lane_state");
-        if (results_checked < last_slot - 2)
+        if (results_checked < last_slot - 2 - slots_without_release)
             fail($sformatf("only %0d releases checked", results_checked));
     endtask
 
@@ -699,6 +699,49 @@ module pair_tb;
         finish_steady(last_slot);
     endtask
 
+    // A damaged number as the first header after a pause of the EM lane,
+    // after a stop of the releases and after a header that was not written
+    // on an early lane: each costs its own crossing only
+    task automatic run_sequence_break();
+        int paused    = 8;
+        int stopped   = 16;
+        int restarted = 22;
+        int early     = 34;
+        int last_slot = 40;
+
+        for (int word = 0; word < 256; word++) begin
+            lookup[0][word]         = {$urandom(), $urandom(), $urandom(), $urandom()};
+            lookup_written[0][word] = 1'b1;
+        end
+
+        // Two crossings not sent, then bit 5 of the next number flipped so
+        // that it reads 32 ahead
+        number_origin = 1 + 8 * $urandom_range(20, 200);
+        while (slot_number(paused + 2)[5])
+            number_origin += 8;
+        slot_mode[lane_slot_key(0, paused)]     = SLOT_IDLE;
+        slot_mode[lane_slot_key(0, paused + 1)] = SLOT_IDLE;
+        damage_number(0, paused + 2, 5);
+
+        // No release for six slots, so the lanes drain. The first release
+        // after that finds both lanes late, and the next EM header reads one
+        // ahead (its number is even, the origin being 1 mod 8).
+        damage_number(0, restarted + 1, 0);
+
+        // The EM lane 34 cycles ahead of its release, so that the header
+        // after a bad one stands at the head in cycle 0 of the lost
+        // crossing's release
+        for (int slot = early - 4; slot <= last_slot + 1; slot++)
+            lead_override[lane_slot_key(0, slot)] = 34.0;
+        smooth_leads(last_slot + 1);
+        slot_mode[lane_slot_key(0, early)] = SLOT_BAD_HEADER;
+
+        start_steady(last_slot);
+        for (int slot = stopped; slot < restarted; slot++)
+            release_number.delete(slot);
+        finish_steady(last_slot, restarted - stopped);
+    endtask
+
     task automatic wait_for(longint edge_number);
         while (cycle < edge_number)
             @(negedge core_clk);
@@ -736,6 +779,7 @@ module pair_tb;
             "boundary":       run_boundary();
             "pedestal_write": run_pedestal_write();
             "header_error":   run_header_error();
+            "sequence_break": run_sequence_break();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

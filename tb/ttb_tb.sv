@@ -1557,11 +1557,15 @@ module ttb_tb;
         // Three crossings with every lane silent, then the lanes count from a
         // new number: the status of two all-late crossings reaches deskew
         // control in time for the third release after them. The new numbers
-        // fall on the ports of the three silent frames, which are cut.
+        // fall on the ports of the three silent frames, which are cut. The
+        // first new number is out of sequence, so every lane, late since the
+        // silent crossings, drops that crossing.
         revote = 76;
         pause_slots(revote, 3);
         renumber_slot.push_back(revote + 3);
         renumber_value.push_back(int'(slot_number(revote)) + 8 * 37);
+        for (int lane = 0; lane < LANES; lane++)
+            allow_progress(lane, revote + 3, PROGRESS_LATE);
 
         start_traffic(150);
 
