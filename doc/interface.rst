@@ -180,7 +180,7 @@ as listed below.
 | Header whose crossing number is damaged    | That crossing is late on the lane, with missing towers, and its      |
 | (its CRC word then fails)                  | words are dropped. The lane is on time from the next header on. No   |
 |                                            | crossing carries another crossing's words (section 4.4 of the        |
-|                                            | specification gives the keep rule and its limits).                   |
+|                                            | specification gives the keep rule).                                  |
 +--------------------------------------------+----------------------------------------------------------------------+
 | Release and a lane that stops mid-crossing | Each word has a latest cycle. A lane that misses it gives missing    |
 |                                            | towers for the rest of the crossing, and its partner goes on.        |

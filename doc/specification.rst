@@ -163,6 +163,15 @@ it starts is not written, and three bad headers in a row drop the lane back
 to hunting. Only a locked lane writes words into its buffer, each with its
 position and, on word 9, its CRC result.
 
+The receiver also follows the crossing numbers. The number that it expects
+next is one more than that of the last header whose crossing passed the CRC
+check, one more for every crossing since, written or not, and one more for
+every ten idle lane cycles between two crossings, which stand for a crossing
+not sent. A header whose number differs from the expected one, or that
+comes before any crossing has passed the check since the receiver last left
+hunting, is out of sequence. Its entry in the buffer carries the CRC-error
+tag.
+
 A word sampled at the lane pins is written to the buffer two lane cycles
 later, and becomes visible at the buffer head two or three core cycles after
 that.
@@ -214,10 +223,11 @@ stages of the crossbar and the boundary registers at each partition edge.
 4.3 Elastic buffer
 ------------------
 
-Each entry holds the 64-bit word, a header tag and a CRC-error tag. The write
-pointer is in the lane domain and the read pointer in the core domain. Each
-pointer is passed to the other domain as a Gray code through a two-stage
-synchronizer (``sync_bits``).
+Each entry holds the 64-bit word, a header tag and a CRC-error tag, which on a
+header marks a number out of sequence (section 3.3). The write pointer is in
+the lane domain and the read pointer in the core domain. Each pointer is
+passed to the other domain as a Gray code through a two-stage synchronizer
+(``sync_bits``).
 
 The pointers count through the central ``2 x ELASTIC_DEPTH`` codes of the
 reflected Gray sequence of the next power of two ``P`` at or above
@@ -286,41 +296,24 @@ calibrate to exactly 0 with the missing bit set (section 4.6), and its partner
 lane is processed normally.
 
 A late lane drops every word at its head, headers included, except a newer
-header, which it keeps for its own release. A header ``h`` is newer when
-``(h - release_crossing) mod 4096`` is between 1 and 2047. A header's number
-is used before its crossing's CRC word arrives, so a damaged number must
-neither hold a lane for the crossings up to that number nor put one
-crossing's words under another's number. A newer header is therefore kept
-only in these cases:
+header whose number is in sequence (section 3.3), which it keeps for its own
+release. A header ``h`` is newer when ``(h - release_crossing) mod 4096`` is
+between 1 and 2047. A header's number is used before its crossing's CRC word
+arrives, so a late lane takes only a number that follows from a crossing
+that passed the check. A header whose number is damaged is out of sequence.
+A late lane drops it with its crossing's words, and an on-time lane finds it
+late at the release, so that crossing is late on the lane either way. The
+next header is in sequence and on time, and no crossing carries another
+crossing's words. A healthy lane that is late once therefore loses only that
+crossing, whatever stood at its head before, and a header that was not
+written (section 3.3) costs only its own crossing at any skew that the
+buffers absorb.
 
-* its number is one more than that of the header before it at the head, kept
-  or dropped;
-* no header was at the head from cycle 0 of the release before the last up
-  to the last release's cycle 0, as when the lane has paused after a lane
-  reset or a gap in its traffic;
-* it is at most ``KEEP_AHEAD`` releases ahead of ``release_crossing``, it
-  reached the head after the last release's cycle 0, and the lane was on
-  time, or was not both enabled and locked, at the release before the last.
-
-A header once kept stays kept while it is newer. ``KEEP_AHEAD`` is
-``ceil(ELASTIC_DEPTH / 10)``, which is 2 at the depth of 16 and the most that
-a lane's header can lead its own release with the skew of section 4.2. A
-healthy lane that is late once therefore loses only that crossing. A header
-whose number is damaged is dropped with its crossing's words, so that
-crossing is late on the lane, and the lane is on time from the next header
-on. With one fault at a time, a crossing never carries another crossing's
-words.
-
-The keep rule has two known limits:
-
-* On a lane that leads its release by more than about one crossing, a
-  crossing whose header was not written (a bad framing byte, section 3.3)
-  also costs the next crossing. The next header then stands at the head in
-  cycle 0 of the lost crossing's release and is out of sequence.
-* A damaged number one to ``KEEP_AHEAD`` crossings ahead of
-  ``release_crossing`` can still be kept and taken when the lane is already
-  late as the header reaches its head (from a missed word, for example).
-  This needs two faults at once.
+A lane whose numbers jump, as when its sender counts from a new number after
+a pause, has its first header after the jump out of sequence. When the lane
+is late at that header, that crossing is lost too. Its ``pair_crossing`` is
+then the dropped header's own number, so a vote (section 5.2) takes the new
+numbering, and the lane is on time from the next header on.
 
 A late lane drops the word at its head in the cycle after the word reaches
 it, so one word every second cycle, and drops nothing in cycle 0, where the
@@ -942,6 +935,12 @@ e98b7ef    ``lane_deskew.sv``: a late lane     one bit error in a header's cross
            place of registered limits          repair, a pedestal copy beside the limits
                                                (``e98b7ef``), left the partition at 60.7%
                                                utilization (run C18)
+18fa718    ``lane_receiver.sv`` tags a header  the rule of ``e98b7ef`` still kept a
+           whose number is out of sequence,    damaged number after a pause or a stop of
+           and ``lane_deskew.sv`` keeps only   the releases, and a header not written on
+           an untagged newer header            an early lane cost two crossings
+                                               (partition bench, test
+                                               ``sequence_break``; run C21)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
