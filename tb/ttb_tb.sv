@@ -672,7 +672,10 @@ module ttb_tb;
     // vote at the restart finds the crossing that the lanes dropped last.
     // That crossing goes out with every lane late, and each lane is on time
     // from the next header that reaches its head after the restart.
-    task automatic write_release_offset_in_traffic(int value);
+    // A damaged lane sends the crossing after the restart with bit 0 of its
+    // number flipped, so that it reads as the one after it. That crossing
+    // is lost on the lane, and the next one is on time with its own words.
+    task automatic write_release_offset_in_traffic(int value, int damaged_lane = -1);
         int            restart;
         release_record restarted [3];
         logic [10:0]   mask;
@@ -683,6 +686,12 @@ module ttb_tb;
         restart = int'((settle_until - marker_origin + 24) / 25);
         $display("NOTE  release offset %0d written in traffic: last release at edge %0d, restart on slot %0d",
                  value, settle_until - 127, restart);
+        if (damaged_lane >= 0) begin
+            if (slot_number(restart + 1)[0])
+                fail($sformatf("bench: crossing %0d after the restart is odd, so no single bit error reads %0d",
+                               slot_number(restart + 1), slot_number(restart + 2)));
+            damage_number(damaged_lane, restart + 1, 0);
+        end
 
         // Frames of the restart and the two crossings after it
         wait_edge(marker_edge(restart + 2) + value + 2 + RELEASE_TO_HEADER + FRAME_WORDS + 2);
@@ -917,9 +926,11 @@ module ttb_tb;
     endtask
 
     // Every crossing expected around a reset came out as expected, and each
-    // lane was on time from the first header that it wrote again
+    // lane was on time from the first header with a true number that it
+    // wrote again
     function automatic void check_reset_outcomes();
         longint key;
+        int     lane;
         int     slot;
         foreach (reset_lanes[index]) begin
             key = lane_slot_key(reset_lanes[index], reset_slots[index]);
@@ -928,12 +939,14 @@ module ttb_tb;
                                reset_slots[index], reset_progress[index]));
         end
         foreach (relock_lanes[index]) begin
+            lane = relock_lanes[index];
             slot = relock_slots[index];
-            while (slot < relock_slots[index] + 8 && !slot_written(relock_lanes[index], slot))
+            while (slot < relock_slots[index] + 8 &&
+                   (!slot_written(lane, slot) || lane_slot_mode(lane, slot) == SLOT_BAD_NUMBER))
                 slot++;
-            key = lane_slot_key(relock_lanes[index], slot);
+            key = lane_slot_key(lane, slot);
             if (!observed_progress.exists(key) || observed_progress[key] != 10)
-                fail($sformatf("lane %0d reset: not on time on slot %0d after relock", relock_lanes[index], slot));
+                fail($sformatf("lane %0d reset: not on time on slot %0d after relock", lane, slot));
         end
     endfunction
 
@@ -1207,11 +1220,20 @@ module ttb_tb;
             write_pair_settings(pair, random_settings(16), 16);
         program_all_pages(0, 1'b0);
 
-        // Lanes skewed over the absorbed range, the slowest at the release edge
+        // Lanes skewed over the absorbed range, partition 3 at the release
+        // edge and lane 12 at the absorbed limit
         spread_leads(7.3, 7.3 + ABSORBED_SKEW);
         keep_voter_ready(17.0);
-        lane_lead[7] = 7.3;
+        lane_lead[6]  = 7.8;
+        lane_lead[7]  = 7.3;
+        lane_lead[12] = 7.3 + ABSORBED_SKEW;
         number_origin = 1 + 8 * $urandom_range(20, 200);
+
+        // A bad framing byte on the earliest lane loses that crossing only.
+        // The next header is sampled about 12 cycles before cycle 0 of the
+        // lost crossing, so it stands at the head at that release and must
+        // be kept for its own.
+        slot_mode[lane_slot_key(12, 55)] = SLOT_BAD_HEADER;
 
         // A marker off the grid and a grid period without one are each a
         // slip, and the grid releases on its own. A marker moved off its
@@ -1296,7 +1318,7 @@ module ttb_tb;
         program_page(5, 1, 1'b0);
 
         // Zero skew first, then the full absorbed skew from slot 60, set
-        // while the grid is stopped
+        // while the grid is stopped, and zero skew again from slot 96
         for (int lane = 0; lane < LANES; lane++)
             lane_lead[lane] = 18.0;
         for (int lane = 0; lane < LANES; lane++)
@@ -1307,12 +1329,12 @@ module ttb_tb;
             lead = 7.3 + ABSORBED_SKEW * real'(order[lane]) / real'(LANES - 1);
             if (lane < 2 && lead < 17.0)
                 lead = 17.0 + lane;
-            for (int slot = 60; slot <= 110; slot++)
+            for (int slot = 60; slot <= 95; slot++)
                 lead_override[lane_slot_key(lane, slot)] = lead;
         end
         number_origin = 1 + 8 * $urandom_range(20, 200);
 
-        start_traffic(110);
+        start_traffic(120);
 
         // Page written with the grid stopped: the first release after the
         // restart finds every lane late, and the second uses the new page
@@ -1334,6 +1356,11 @@ module ttb_tb;
             fail("bench: page write overran the stopped grid");
         wait_slot(88);
         reg_write(pair_address(5, PAIR_PAGE), 16'd0);
+
+        // Offset rewritten with its own value while the lanes send, and a
+        // damaged number on lane 0 just after the restart
+        wait_slot(98);
+        write_release_offset_in_traffic(16, 0);
 
         stop_traffic();
         check_all_counters();
@@ -1431,6 +1458,14 @@ module ttb_tb;
         random_leads(10.0, 20.0);
         keep_voter_ready(17.0);
         number_origin = 1 + 8 * $urandom_range(20, 200);
+
+        // Lane 4 is reset in slot 24 and relocks on the headers of slots 26
+        // to 28. The first header written has bit 5 of its number flipped,
+        // and that bit is made clear first so that the number reads 32
+        // crossings ahead. Slot 28 is lost and slot 29 is on time.
+        if (slot_number(28)[5])
+            number_origin += 32;
+        damage_number(4, 28, 5);
 
         // Leads around each lane's reset and the short resets
         for (int lane = 0; lane < LANES; lane++) begin
