@@ -23,28 +23,29 @@ module lane_receiver
         LOCK
     } frame_state_t;
 
-    logic [63:0]  input_word;
-    logic         input_valid;
-    frame_state_t state;
-    logic [1:0]   header_count;
-    logic [3:0]   position;
-    logic         crossing_written;
-    logic [31:0]  crc;
-    logic [11:0]  next_number;
-    logic         sequence_known;
-    logic [3:0]   gap_count;
-    logic [11:0]  frame_number;
-    logic         frame_header;
+    logic [63:0]              input_word;
+    logic                     input_valid;
+    frame_state_t             state;
+    logic [1:0]               header_count;
+    logic [3:0]               position;
+    logic                     crossing_written;
+    logic [31:0]              crc;
+    logic [11:0]              next_number;
+    logic                     sequence_known;
+    logic [3:0]               gap_count;
+    logic [11:0]              frame_number;
+    logic                     frame_unchecked;
 
-    logic         framing_byte;
-    logic         first_word;
-    logic         last_word;
-    logic         header_good;
-    logic         header_written;
-    logic         crc_mismatch;
-    logic [11:0]  header_number;
-    logic [11:0]  expected_number;
-    logic         in_sequence;
+    logic                     framing_byte;
+    logic                     first_word;
+    logic                     last_word;
+    logic                     header_good;
+    logic                     header_written;
+    logic                     crc_mismatch;
+    logic [11:0]              header_number;
+    logic                     in_sequence;
+    logic                     number_checked;
+    logic                     gap_crossing;
 
     // Input registers
     always_ff @(posedge clk) begin
@@ -121,34 +122,34 @@ module lane_receiver
 
     // Crossing-number sequence
     // Ten idle lane cycles between crossings stand for one crossing not
-    // sent. A crossing that passes the CRC check sets the number expected
-    // next, so a header is in sequence only with a checked header before it.
-    assign header_number   = input_word[55:44];
-    assign expected_number = next_number + 12'(gap_count == 4'd10);
-    assign in_sequence     = sequence_known && (header_number == expected_number);
+    // sent. A header out of sequence sets the number expected next only once
+    // its crossing passes the CRC check, so one damaged number is never
+    // taken as the sequence.
+    assign header_number  = input_word[55:44];
+    assign in_sequence    = sequence_known && (header_number == next_number);
+    assign number_checked = input_valid && last_word && frame_unchecked && !crc_mismatch;
+    assign gap_crossing   = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
 
     always_ff @(posedge clk) begin
         if (rst || (state == HUNT)) begin
             sequence_known <= 1'b0;
             gap_count      <= 4'd0;
-        end else if (input_valid) begin
-            if (first_word)
-                gap_count <= 4'd0;
-            if (last_word && frame_header && !crc_mismatch)
+        end else begin
+            if (number_checked)
                 sequence_known <= 1'b1;
-        end else if (position == 4'd0) begin
-            gap_count <= (gap_count == 4'd10) ? 4'd1 : gap_count + 4'd1;
+            if (input_valid && first_word)
+                gap_count <= 4'd0;
+            else if (!input_valid && (position == 4'd0))
+                gap_count <= gap_crossing ? 4'd0 : gap_count + 4'd1;
         end
 
         if (input_valid && first_word) begin
-            frame_number <= header_number;
-            frame_header <= header_good;
-            next_number  <= expected_number + 12'd1;
-        end else if (input_valid && last_word && frame_header && !crc_mismatch) begin
-            next_number <= frame_number + 12'd1;
-        end else if (!input_valid && (position == 4'd0) && (gap_count == 4'd10)) begin
-            next_number <= next_number + 12'd1;
+            frame_number    <= header_number;
+            frame_unchecked <= header_good && !in_sequence;
         end
+
+        if ((input_valid && first_word) || number_checked || gap_crossing)
+            next_number <= (number_checked ? frame_number : next_number) + 12'd1;
     end
 
     // Write stage
