@@ -126,7 +126,7 @@ module lane_receiver
     // its crossing passes the CRC check, so one damaged number is never
     // taken as the sequence.
     assign header_number  = input_word[55:44];
-    assign in_sequence    = sequence_known && (header_number == next_number);
+    assign in_sequence    = sequence_known && ((header_number ^ next_number) == 12'd0);
     assign number_checked = input_valid && last_word && frame_unchecked && !crc_mismatch;
     assign gap_crossing   = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
 
