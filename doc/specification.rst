@@ -940,7 +940,16 @@ e98b7ef    ``lane_deskew.sv``: a late lane     one bit error in a header's cross
            and ``lane_deskew.sv`` keeps only   the releases, and a header not written on
            an untagged newer header            an early lane cost two crossings
                                                (partition bench, test
-                                               ``sequence_break``; run C21)
+                                               ``sequence_break``; top bench, tests
+                                               ``lane_reset``, ``handoff`` and
+                                               ``workload``; run C21)
+4860c44    ``lane_receiver.sv``: the sequence  the first form left the partition at
+           logic with one incrementer          60.5% utilization (run C21)
+c2d88c6    ``lane_receiver.sv``: the sequence  the equality form synthesized 19 um2
+           compare as an XOR reduction         larger and had 2,586 um2 of cells after
+                                               global route (run C22), against 2,564
+                                               um2 for this form, which is at 59.7%
+                                               utilization routed (run C23)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
