@@ -1576,6 +1576,7 @@ module ttb_tb;
     task automatic run_core_reset();
         longint rise;
         int     revote;
+        int     second_revote;
 
         program_all_pages(0, 1'b0);
         random_leads(15.0, 24.0);
@@ -1601,6 +1602,21 @@ module ttb_tb;
         renumber_value.push_back(int'(slot_number(revote)) + 8 * 37);
         for (int lane = 0; lane < LANES; lane++)
             allow_progress(lane, revote + 3, PROGRESS_LATE);
+
+        // Two silent crossings, then a new number. The two all-late
+        // crossings unsynchronize deskew control for the second release after
+        // the silence, which votes the second new number, so only the crossing
+        // of the jump is lost. The jump keeps its random leads, so every lane
+        // drops its header before that release and only the voter is ready at
+        // the vote. The new numbers fall on the ports of the two silent frames
+        // and of the jump, which are cut.
+        second_revote = 104;
+        single_voter(2, second_revote + 3, second_revote + 4);
+        pause_slots(second_revote, 2);
+        renumber_slot.push_back(second_revote + 2);
+        renumber_value.push_back(int'(slot_number(second_revote)) + 8 * 53 - 1);
+        for (int lane = 0; lane < LANES; lane++)
+            allow_progress(lane, second_revote + 2, PROGRESS_LATE);
 
         start_traffic(150);
 
@@ -1640,8 +1656,8 @@ module ttb_tb;
         stop_traffic();
         check_all_counters();
         check_stopped_status();
-        if (frames_cut != 3)
-            fail($sformatf("%0d frames cut by the vote, expected 3", frames_cut));
+        if (frames_cut != 6)
+            fail($sformatf("%0d frames cut by the votes, expected 6", frames_cut));
     endtask
 
     // ========================================================================
