@@ -16,13 +16,12 @@ of one hardened lane-pair partition ``ttb_pair``, 16 SRAMs, the crossbar and
 eight output framers. Both levels are delivered as hard blocks with the
 views below. Function, ports and registers are specified in the block
 specification and the interface specification. Every figure in this
-datasheet names the run that measured it. The run of record is C20
-(``runs/c19_signoff.rst``): ``make signoff`` in the build folder of run
-C19, which built both levels from synthesis on the repaired RTL of
-section 9.3 of the block specification, with the top's post-route ECO
-run again. Figures named C17 or earlier are of the RTL before that
-repair and of another layout, and are given where C20 was not measured
-the same way.
+datasheet names the run that measured it. The run of record is C23
+(``runs/c21_signoff.rst``): ``make signoff`` from an empty build folder
+on the RTL of section 9.3 of the block specification, which built both
+levels from synthesis. Figures named C20 or earlier are of an earlier RTL
+and another layout, and are given where C23 was not measured the same
+way.
 
 2 Views
 =======
@@ -113,7 +112,7 @@ the hand-off views alone. The worst setup and hold slack, and the worst
 slack through each interface's ports, must agree within 2 ps
 (``HANDOFF_TOLERANCE``), and both sessions must leave the same endpoints
 unconstrained. The top's figures of run C20 are listed below (all 8
-sessions agree).
+sessions agree). The views were not written again for run C23.
 
 ======  =====  ======  ===================  ===================
 Level   Mode   Check   Sign-off style (ps)  Hand-off views (ps)
@@ -172,22 +171,22 @@ tree from its pin.
 Insertion delay is counted from the clock pin, with its driving cell and
 the derates, to the latest register. Skew is the latest late arrival less
 the earliest early arrival, with the derate on the shared path taken out.
-The figures below are from ``make flat-timing`` on run C20, over every
+The figures below are from ``make flat-timing`` on run C23, over every
 register of the top and the eight partitions.
 
 ===================  =========  ================  ================  ================  ================
 Clock                Registers  SS insertion      SS skew (ps)      FF insertion      FF skew (ps)
                                 (ps)                                (ps)
 ===================  =========  ================  ================  ================  ================
-``core_clk``         17,040     452.0 (limit      86.2 (limit 100)  296.2             62.4
+``core_clk``         16,928     466.1 (limit      84.6 (limit 100)  307.9             62.4
                                 590)
-``lane_em0_clk``     869        221.1 (limit      38.3 (limit 80)   143.8             34.1
+``lane_em0_clk``     899        224.0 (limit      49.9 (limit 80)   133.8             26.1
                                 350)
-``lane_had0_clk``    869        221.3             41.2              135.5             25.1
+``lane_had0_clk``    899        223.2             51.5              133.8             28.0
 ===================  =========  ================  ================  ================  ================
 
-Lanes 1 to 7 are within 0.3 ps of lane 0 (run C17 read 432.5 ps and
-85.8 ps on the core clock and 230.5 ps and 46.2 ps on the worst lane at
+Lanes 1 to 7 are within 0.3 ps of lane 0 (run C20 read 452.0 ps and
+86.2 ps on the core clock and 221.3 ps and 41.2 ps on the worst lane at
 SS). The core clock's tree nets between buffers are
 routed before every other net at the top's last global route
 (``flow/ttb_top/tree_route.tcl``); without that, run C8 read 479.1 ps and
@@ -267,9 +266,10 @@ Ports                                 Clock             Budget          Setup sl
 The figures are the project's timing in ``make handoff`` on run C13, in func
 mode except for the scan ports.
 
-Sign-off of run C20 found the worst setup slack of the top at SS +39.7 ps
-in func mode and +296.8 ps in shift mode, and hold at FF +2.1 ps, from the
-bridge's lookup staging register to a lookup SRAM's write-data pin (run
+Sign-off of run C23 found the worst setup slack of the top at SS +67.5 ps
+in func mode (a partition's scan output to ``scan_out[31]``) and +278.1
+ps in shift mode, and hold at FF +5.6 ps, from ``scan_in[10]`` to a
+partition's scan input (run C20: +39.7 ps, +296.8 ps and +2.1 ps; run
 C17: +47.7 ps, +298.3 ps and +5.0 ps; run C13: +45.8 ps, +298.3 ps and
 +7.2 ps; run E7:
 +11.5 ps at a ``scan_out`` port, +2.4 ps).
@@ -314,14 +314,15 @@ the levels, since their drops add: 1.0% of the supply inside a partition and
 1.5% in the top, 2.5% in all. The analysis assumes 4 mW for each lookup SRAM
 (256x128) and 2.5 mW for each bank (128x64) at 1.0 GHz, 52 mW for the 16,
 as the specification sets for the IR analysis. The measured figures are
-listed below, from sign-off of run C20.
+listed below, from sign-off of run C23.
 
 =====================  ===============  ===================  =====================================
 Level                  Limit            Static drop          Power on the sustained workload
 =====================  ===============  ===================  =====================================
-Partition (C20)        1.0%             0.33%                3.675 mW
-Top (C20)              1.5%             1.21% VDD,           163.5 mW, each partition counted at
-                                        1.29% VSS            3.675 mW, the SRAMs at their assumed
+Partition (C23)        1.0%             0.42% VDD,           3.613 mW
+                                        0.50% VSS
+Top (C23)              1.5%             1.21% VDD,           163.0 mW, each partition counted at
+                                        1.17% VSS            3.613 mW, the SRAMs at their assumed
                                                              52 mW
 =====================  ===============  ===================  =====================================
 
@@ -334,11 +335,10 @@ simulation without cell delays, so they are estimates.
 The top was built and signed off on the partition's timing models, not flat.
 The project's own flat timing reads the top with its eight partitions'
 netlists and parasitics and holds every path to the same limits. On run
-C20 it met every path: setup +6.0 ps at SS (the port ``scan_in[30]`` to a
-partition's scan input, func mode) and hold +2.1 ps at FF (the bridge's
-lookup staging register to a lookup SRAM's write-data pin) within a clock
-domain, +17.8 ps of hold from a partition to an SRAM data pin and +28.1 ps
-into a partition.
+C23 it met every path: setup +14.0 ps at SS (a partition's range compare,
+func mode) and hold +6.7 ps at FF (the bridge's lookup staging register
+to a lookup SRAM's write-data pin) within a clock domain, +19.7 ps of
+hold from a partition to an SRAM data pin and +23.5 ps into a partition.
 
 Each Liberty view is written in a session with that corner alone, from
 constraints without input drivers or output loads, so that the integrator's
@@ -362,11 +362,11 @@ the same way.
 lists for every core-side partition pin the view's worst slack less the
 flat worst slack (ps; positive is slack that the view reads over flat),
 with clock reconvergence pessimism removal off in both sessions. On run
-C20 (``runs/excerpts/view_agreement_c20.txt``) hold at FF from a
-partition read -2.7 to +2.5 ps over flat on all 896 outputs, and setup at
-SS -3.5 to +6.3 ps, over the +4.0 ps bar on the ``lut_read`` output of
-four partitions (+4.4 to +6.3 ps, with 506 ps or more of slack flat), a
-miss whose cause was not found. The table below is of run C16
+C23 (``runs/excerpts/view_agreement_c23.txt``) hold at FF from a
+partition read -4.1 to +1.8 ps over flat on all 896 outputs, and setup at
+SS -2.3 to +8.5 ps, over the +4.0 ps bar on ``lut_read`` of five
+partitions and ``lut_addr[0]`` of one (+4.2 to +8.5 ps, with 506 ps or
+more of slack flat), a miss whose cause was not found. The table below is of run C16
 (``runs/excerpts/view_agreement_c16.txt``), whose databases equal C17's:
 
 ====================  =====  ========================  =================

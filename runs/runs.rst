@@ -172,6 +172,20 @@ C20     both       make signoff at 114cc94 in      +39.7      0          +2.1 (F
                    ring clock pins from 50 ps);
                    both levels SIGNOFF PASS,
                    partition --release PASS
+C21     partition  make signoff at 18fa718 in a    not read   not read   not read     not read     not read   2,595 um2     ``c21_signoff.rst``
+                   fresh clone (number-sequence                                                                partition
+                   keep rule); partition routed                                                                cells
+                   at 60.5% utilization; stopped
+C22     partition  make signoff at 4860c44 in a    not read   not read   not read     not read     not run    2,586 um2     ``c21_signoff.rst``
+                   fresh clone; stopped in                                                                     global
+                   detailed route                                                                              route
+C23     both       make signoff at c2d88c6 in a    +14.2      0          +9.2 (FF)    0            0 router   2,549 um2     ``c21_signoff.rst``
+                   fresh clone; partition          (pair)                (pair)                                partition
+                   SIGNOFF PASS and --release                                                                  cells
+                   PASS; top SIGNOFF PASS (setup
+                   +67.5 ps, hold +5.6 ps); own
+                   checks pass but
+                   view-agreement
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

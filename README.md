@@ -7,34 +7,36 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing and its ECO, run C20](runs/c20_top_routed.png)
+![Top after routing and its ECO, run C23](runs/c23_top_routed.png)
 
-The run of record is C20 (`runs/c19_signoff.rst`): `make -j2 signoff
-SIGNOFF_FLAGS=--record` at commit `114cc94`, in the clone and build
-folder of run C19, which had built both levels from synthesis at
-`02bfa17` from an empty build folder; every flow stage of C19 was kept by
-its checksum but the top's post-route ECO, which ran again with the
-ring clock's new slew setting. Both levels gave SIGNOFF PASS in C20
-(partition 28 checks, top 30 checks), and `signoff run --release` passed
-at both (partition 29 checks, top 31 checks, record 19 of 19 at each).
-**Both levels pass sign-off on C20.** Of the own checks, eight pass (flat
-timing, Gray buses, targets, scan shift of both levels, top LVS,
-four-state reset, model check, gated clocks) and one misses: `make
-view-agreement` finds the partition's slow view reading 4.4 to 6.3 ps
-more setup than flat timing on the `lut_read` output of four partitions,
-against its bar of 4 ps, at pins with 506 ps or more of slack; the miss
-stands in `signoff/pending` and its cause was not found. `make -j3 handoff` wrote and read back every view of both levels and timed both levels on them: all 8 sessions agree with the project's timing (top func setup at SS +39.88 ps on the hand-off views against +39.75 ps).
+The run of record is C23 (`runs/c21_signoff.rst`): `make -j2 signoff
+SIGNOFF_FLAGS=--record` at commit `c2d88c6`, in a new clone with an
+empty build folder, which built both levels from synthesis. Both levels
+gave SIGNOFF PASS (partition 28 checks, top 30 checks), and `signoff run
+--release` passed at the partition (29 checks, record 19 of 19).
+**Both levels pass sign-off on C23.** The top's `signoff run --release`
+on C23 was running when this was written.
+Of the own checks, eight pass (flat timing, Gray buses,
+targets, scan shift of both levels, top LVS, four-state reset, model
+check, gated clocks) and one misses: `make view-agreement` finds the
+partition's slow view reading 4.2 to 8.5 ps more setup than flat timing
+on `lut_read` of five partitions and `lut_addr[0]` of one, against its
+bar of 4 ps, at pins with 506 ps or more of slack; the miss stands in
+`signoff/pending` and its cause was not found. The hand-off views were not written again for C23; `make
+-j3 handoff` last ran on C20's layout.
 
-C19 and C20 carry two repairs of the RTL, each with a test of the
-partition bench that fails on the RTL before it: a pedestal written in
-traffic now reaches every ring whole (`pedestal_write`; the calibration's
-range compares the count above the pedestal with the thresholds), and a
-late lane keeps a header only when its crossing number can be trusted,
-so that one bit error in a header's number makes only its own crossing
-late (`header_error`; section 4.4 of the specification gives the rule
-and its two known limits). The first repair of the pedestal (run C18)
-left the partition at 60.7% utilization against 58 +- 2 and was
-replaced. The top's bench checks damaged headers in its workload run.
+C23 carries a new keep rule for a late lane. Each receiver follows the
+crossing numbers of its lane (one more at every header, written or not,
+and at every ten idle lane cycles between crossings, checked against the
+CRC) and tags a header whose number is out of sequence. A late lane keeps
+only an untagged newer header for its own release (sections 3.3 and 4.4
+of the specification). A damaged number after a pause, a lane reset or a
+stop of the grid is now dropped with its crossing, and a header lost on
+an early lane costs only its own crossing. The partition bench's
+`sequence_break` and the top bench's `lane_reset`, `handoff` and
+`workload` runs test these cases, and each fails on the RTL before the
+change. C19 to C20 had repaired a pedestal written in traffic
+(`pedestal_write`) and the first form of the keep rule (`header_error`).
 Release 1.1 (tag `v1.1`, run C17) and release 1.0 (tag `v1.0`, run C14)
 hold the RTL before these repairs (`doc/release_notes.rst`). The open
 items are listed below.
@@ -42,64 +44,62 @@ items are listed below.
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Figures come from the run of record C20 (`runs/c19_signoff.rst`, the
-make at commit `114cc94` and the runs on its results) unless the row
+Figures come from the run of record C23 (`runs/c21_signoff.rst`, the
+make at commit `c2d88c6` and the runs on its results) unless the row
 names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C20 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C23 |
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C20 |
-| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.76% lines, 99.20% branches | top sign-off of C20 |
-| Mutants, top draw | 85% and 70% | 28 of 30, 19 of 20 (survivors 2, 12 and 104) | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench (survivor 10); at a release, where only the top's bench counts, 27 of 30 and 19 of 20 (survivors 10, 17, 20 and 90) | partition sign-off of C20 and its `--release` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20; `signoff run signoff/ttb_pair.toml --release` on C20 |
-| Partition cells | 23,000 planned | 13,743 (synthesis, 3,172 flops), 15,031 (routed) | run C19 (C20 keeps its databases) |
-| Partition setup, SS | 0 or more | +25.4 ps func (a ring's range compare), +372.5 ps shift | partition sign-off of C20 |
-| Partition hold, FF | 0 or more | +8.3 ps (`release_crossing` into the deskew) | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 221.3 ps, 41.2 ps (SS, all 16 lanes) | `make flat-timing` on C20 |
-| Gray bus delay and spread | 700 ps, 150 ps | 119.7 ps, 53.8 ps (SS); 61.5 ps, 28.2 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C20 |
-| Partition static IR drop | 1.0% | 0.33% | partition sign-off of C20 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on 49 of the 50 windows of this layout over 11 draws, stock markers only (window 9 drawn by none of them) | partition sign-off of C20; `make drc-coverage DRC_LEVEL=ttb_pair` on C20 (`runs/excerpts/drc_coverage_ttb_pair.txt`) |
-| Partition utilization | 58% within 2 points | 58.9% routed (C18's first repair: 60.7%, missed) | `make targets` on C20 |
-| SLVT share | 28% of cells or less | 0% (partition, 15,031 cells), 5.9% (top, 29,814 cells) | `make targets` on C20 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C20 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C20 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` and `make top-scan-check` on C20 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 452.0 ps, 86.2 ps (SS) | `make flat-timing` on C20 |
-| Boundary paths, flat | 0 or more | +6.0 ps setup (SS, `scan_in[30]` to a partition's scan input), +17.8 ps hold (FF, partition to SRAM data pin), +28.1 ps hold into a partition | same run |
-| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +6.0 ps setup (SS), +2.1 ps hold (FF, the bridge's lookup staging register to a lookup SRAM's write-data pin), func and shift | same run |
-| Top router violations | 0 | 0 after the base route (C19) and the ECO's route (C20); global route without overflow | runs C19 and C20 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C20; `signoff run signoff/ttb_top.toml --release` on C20 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C20 |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 29,814 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C20 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | all 18 files written and read back (LEF, Liberty and GDS of both levels, netlists in Icarus); the top timed on the hand-off views agrees with the project's timing in all 8 sessions (within 2 ps plus the reference offsets; top func setup at SS +39.88 ps against +39.75 ps) | `make -j3 handoff` on C20 |
-| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.6 ps median, -2.7 to +2.5 ps over flat on all 896 outputs (met); setup at SS -0.4 ps median, -3.5 to +6.3 ps, **missed** on the `lut_read` output of four partitions (+4.4 to +6.3 ps, with 506 ps or more of slack in flat timing) | `make view-agreement` on C20 (`runs/excerpts/view_agreement_c20.txt`), listed in `signoff/pending` |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.29% VSS | top sign-off of C20 |
-| Top clock-pin slew, TT | 60 ps | 43.2 ps, every register pin (C19: 60.4 ps on two ring-clock pins) | same run |
-| Top setup, SS | 0 or more | +39.7 ps func, +296.8 ps shift | same run |
-| Top hold, FF | 0 or more | +2.1 ps (`u_bridge.lookup_staging[35]` to a lookup SRAM's write-data pin) | same run |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C23 |
+| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.76% lines, 99.22% branches | top sign-off of C23 |
+| Mutants, top draw | 85% and 70% | 29 of 30, 18 of 20 (survivors 12, 104 and 106; 106 is caught by a test added after C23) | same run |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench (survivor 10); at a release, where only the top's bench counts, 28 of 30 and 18 of 20 (survivors 10, 18, 90 and 91) | partition sign-off of C23 and its `--release` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C23; `signoff run signoff/ttb_pair.toml --release` on C23 |
+| Partition cells | 23,000 planned | 14,040 (synthesis), 15,264 (routed) | run C23 |
+| Partition setup, SS | 0 or more | +14.2 ps func (a ring's range compare), +369.7 ps shift | partition sign-off of C23 |
+| Partition hold, FF | 0 or more | +9.2 ps (a deskew read register to a buffer head's scan input) | same run |
+| Lane clock insertion and skew | 350 ps, 80 ps | 224.1 ps, 51.5 ps (SS, all 16 lanes) | `make flat-timing` on C23 |
+| Gray bus delay and spread | 700 ps, 150 ps | 130.5 ps, 56.0 ps (SS); 67.2 ps, 30.2 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C23 |
+| Partition static IR drop | 1.0% | 0.42% VDD, 0.50% VSS | partition sign-off of C23 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's 36 of the 50 windows of this layout, stock markers only | partition sign-off of C23 |
+| Partition utilization | 58% within 2 points | 59.7% routed (C21: 60.5%, missed) | `make targets` on C23 |
+| SLVT share | 28% of cells or less | 0% (partition, 15,264 cells), 6.1% (top, 28,761 cells) | `make targets` on C23 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C23 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C23 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` and `make top-scan-check` on C23 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 466.1 ps, 84.6 ps (SS) | `make flat-timing` on C23 |
+| Boundary paths, flat | 0 or more | +21.1 ps setup (SS, `scan_in[30]` to a partition's scan input), +19.7 ps hold (FF, partition to SRAM data pin), +23.5 ps hold into a partition | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +14.0 ps setup (SS, a partition's range compare), +6.7 ps hold (FF, the bridge's lookup staging register to a lookup SRAM's write-data pin), func and shift | same run |
+| Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C23 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; `--release` running at this writing | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C23; `signoff run signoff/ttb_top.toml --release` on C23 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C23 |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 28,761 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C23 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
+| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.3 ps median, -4.1 to +1.8 ps over flat on all 896 outputs (met); setup at SS +0.1 ps median, -2.3 to +8.5 ps, **missed** on `lut_read` of five partitions and `lut_addr[0]` of one (+4.2 to +8.5 ps, with 506 ps or more of slack in flat timing) | `make view-agreement` on C23 (`runs/excerpts/view_agreement_c23.txt`), listed in `signoff/pending` |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C23 |
+| Top clock-pin slew, TT | 60 ps | 41.1 ps, every register pin | same run |
+| Top setup, SS | 0 or more | +67.5 ps func (a partition's scan output to `scan_out[31]`; +78.4 ps to a register), +278.1 ps shift | same run |
+| Top hold, FF | 0 or more | +5.6 ps (`scan_in[10]` to a partition's scan input) | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
 | Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
-| Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 28 of 30 and 19 of 20 | same run |
+| Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 18 of 20 | same run |
 
 ## Open items
 
-- The run of record C20 is a `make signoff` in the build folder of run
-  C19, which built both levels from an empty folder at `02bfa17`; C20
-  kept C19's flow stages by their checksums and ran the top's ECO again
-  (`runs/c19_signoff.rst`, section 1). C19's top failed only the clock
-  check: two ring-clock register pins read 60.4 ps of slew at TT against
-  60 ps, after the ECO had routed every net again. The ECO now gives the
-  ring clock's register pins their own buffer from 50 ps at SS (commit
-  `114cc94`).
-- The keep rule of a late lane has two known limits (section 4.4 of the
-  specification): a header that was not written, on a lane that leads
-  its release by more than about one crossing, also costs the next
-  crossing; and a damaged number one or two ahead can still be taken
-  when the lane is already late as that header reaches its head (two
-  faults at once).
+- The run of record C23 built both levels from an empty build folder at
+  `c2d88c6` (`runs/c21_signoff.rst`). The partition is at 59.7%
+  utilization against 58 +- 2, 0.3 points under the limit. The keep
+  rule's sequence logic first left it at 60.5% (run C21), and the form
+  of record was chosen among equivalent forms of the same logic by the
+  flow's synthesis area (section 3 of the record). Any later growth of
+  the partition has no room.
+- The test that catches the top's survivor 106 (two silent crossings and
+  a jump in the numbering, in the bench's `core_reset` run, commit
+  `35fb77c`) was added after C23. The top bench passes with it on the
+  RTL (`signoff run --only lock,design,bench`), and a copy of the RTL
+  with that mutant fails it, but no sign-off run has drawn with it yet.
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
@@ -119,33 +119,35 @@ names another run.
   router then counted M6 and M7 at over 1.5 times their capacity, and the
   detailed router did not converge (`runs/c13_signoff.rst`, section 2).
 - DRC coverage: sign-off's DRC draws 200 of the top's 1,000 windows and
-  36 of the partition's 50. On C20's partition `make drc-coverage` drew
-  49 of the 50 over 11 draws (window 9 by none), every draw with stock markers only
-  (`runs/excerpts/drc_coverage_ttb_pair.txt`). C20's top is a new layout:
-  only sign-off's 200 windows have been drawn on it. On C17's top 649 of
-  the 1,000 windows had been drawn over 11 draws, and on C13's 789, all
-  with stock markers only (`runs/excerpts/drc_coverage_ttb_top.txt`,
+  36 of the partition's 50. Both layouts of C23 are new, and only
+  sign-off's own draws have been made on them. On C20's partition `make
+  drc-coverage` drew 49 of the 50 over 11 draws, and on C17's and C13's
+  tops 649 and 789 of the 1,000, all with stock markers only
+  (`runs/excerpts/drc_coverage_ttb_pair.txt`,
+  `runs/excerpts/drc_coverage_ttb_top.txt`,
   `runs/excerpts/drc_coverage_ttb_top_c13.txt`); those layouts are not
-  C20's.
-- Own check `make view-agreement` misses on C20 (`signoff/pending`): the
-  partition's slow view reads 4.4 to 6.3 ps more setup than flat timing
-  on the `lut_read` output of partitions 1, 2, 5 and 6 (bar 4 ps), pins
-  with 506 ps or more of setup slack in flat timing. Hold at FF, the
-  reading the check was written for, agrees within -2.7 to +2.5 ps on
-  all 896 outputs. The cause was not found.
-- Hold margins are thin: +8.3 ps at FF in the partition, +2.1 ps at FF
-  in the top's sign-off and in flat timing over the whole chip (the
-  bridge's lookup staging register to a lookup SRAM's write-data pin, a
-  top path), +17.8 ps from a partition to an SRAM data pin. Whole-chip
-  setup in flat timing is +6.0 ps at SS (`scan_in[30]` to a partition's
-  scan input; C17 +19.2 ps). The post-route ECO keeps its 22 ps hold
+  C23's.
+- Own check `make view-agreement` misses on C23 (`signoff/pending`): the
+  partition's slow view reads 4.2 to 8.5 ps more setup than flat timing
+  on `lut_read` of partitions 1, 2, 5, 6 and 7 and on `lut_addr[0]` of
+  partition 1 (bar 4 ps), pins with 506 ps or more of setup slack in
+  flat timing. Hold at FF, the reading the check was written for,
+  agrees within -4.1 to +1.8 ps on all 896 outputs. The cause was not
+  found (C20 missed on `lut_read` of four partitions).
+- Hold margins are thin: +9.2 ps at FF in the partition, +5.6 ps at FF
+  in the top's sign-off (`scan_in[10]` to a partition's scan input),
+  +6.7 ps at FF in flat timing over the whole chip (the bridge's lookup
+  staging register to a lookup SRAM's write-data pin, a top path),
+  +19.7 ps from a partition to an SRAM data pin. Setup inside the
+  partition is +14.2 ps at SS (C20 +25.4 ps), and +14.0 ps in flat
+  timing. The post-route ECO keeps its 22 ps hold
   margin for endpoints reached from a partition. Residues of the views,
   each from the Liberty model's single arc: hold at SS from a partition
   reads about 18 ps over flat (median), setup at FF about 10 ps over, and
   the check arcs into a partition are nominal; hold across the boundary
   is judged by flat timing.
-- Repeatability: C19 and C20, on the repaired RTL, were not repeated, so
-  their databases have no repeat to compare with. Before the repairs the
+- Repeatability: C23, on the present RTL, was not repeated, so its
+  databases have no repeat to compare with. Before the repairs the
   partition gave equal databases at every stage on
   runs P14, C3, C8, C9, C11, C12, C13, C14, C16 and C17, at 6 and 12
   threads. The top gave equal databases through the tree step on C9,
@@ -161,15 +163,15 @@ names another run.
   777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
   and is not in the flow (commit `3027dc4`, run E9,
   `runs/e9_incremental_eco.rst`).
-- Three mutants of the top's draw survive the bench (28 of 30 and 19 of
+- Three mutants of the top's draw survive the bench (29 of 30 and 18 of
   20 caught, above the bars), and one of the partition's with its own
-  bench (at a release, where only the top's bench counts, four: 10, 17,
-  20 and 90; 20 is caught by the partition bench's `header_error`).
-  Survivor 2 of the top inverts `dropping` in the term that makes a kept
-  header stay kept in `lane_deskew`; `runs/c19_signoff.rst`, section 5,
-  argues that no input sequence shows it (a header stands a full cycle
-  at the head of a lane that is neither late nor at its release only
-  just before a drain or a due cycle that gives the same keep decision). Survivor 12 of the
+  bench (at a release, where only the top's bench counts, four: 10, 18,
+  90 and 91). Survivor 106 of the top delays one lane's late bit into
+  the all-late summary by a cycle; the test added after C23 catches it
+  (above). Survivor 91 of the partition clears the receiver's idle
+  count at the first data word after a header instead of at the header;
+  the count is read only between crossings, after that word, so no
+  output changes (`runs/c21_signoff.rst`, section 5). Survivor 12 of the
   top and survivor 10 of the partition feed one elastic-buffer entry's
   clock gate an inverted clock, which stores the same word half a lane
   cycle early and shows at no port. The own check `make gate-clock`
@@ -204,11 +206,10 @@ names another run.
   partition's own bench; removing them needs a change of the frozen RTL.
 - The partition's own bench (`tb/pair_tb.sv`, an `[[extra_bench]]` of
   `signoff/ttb_pair.toml`) checks its status word and bank write port in
-  every cycle against the reference model, and catches survivors 17
-  (overflow bits), 20 (the keep rule's health term) and 90 (a stray bank
-  write after a four-cycle core reset) of the partition's draw. An extra
-  bench does not count at a release, where that draw reads 27 of 30 and
-  19 of 20 (run C20).
+  every cycle against the reference model, and catches survivors 18
+  (overflow bits) and 90 (a stray bank write after a four-cycle core
+  reset) of the partition's draw. An extra bench does not count at a
+  release, where that draw reads 28 of 30 and 18 of 20 (run C23).
 - In shift mode OpenSTA with the kit's Liberty views leaves the gated
   buffer entries unclocked, so the hand-off timing compares shift mode
   without them (`doc/integration.rst`, section 10).
@@ -222,17 +223,19 @@ The history of the flow's changes and of runs that failed is in
 
 ## RTL freeze
 
-The RTL was frozen at commit `dc8a5f6`. Three changes followed, each
-with its reason from a report or a failing test, listed in section 9.3
-of the specification: the elastic buffer's pointer assertions start after
-the first clear (commit `8451c3d`, `runs/t_r8_port_band.rst`; the netlist
-is equivalent); a late lane keeps a header only when its number can be
-trusted (commit `e98b7ef`); and the calibration's range compares the
-count above the pedestal with the thresholds, so that a pedestal written
-in traffic reaches each ring whole (commit `02bfa17`). The last two
-change the design, and both levels were built again from synthesis in
-run C19 (`runs/c19_signoff.rst`); they went through a new run of the
-flow, not an ECO, so no ECO script or patch belongs to them. The partition die
+The RTL was frozen at commit `dc8a5f6`. The changes that followed are
+listed with their reasons, from a report or a failing test, in section
+9.3 of the specification: the elastic buffer's pointer assertions start
+after the first clear (commit `8451c3d`, `runs/t_r8_port_band.rst`; the
+netlist is equivalent); the calibration's range compares the count above
+the pedestal with the thresholds, so that a pedestal written in traffic
+reaches each ring whole (commit `02bfa17`); and a late lane keeps a
+header only when its crossing number is in sequence at the receiver
+(commits `e98b7ef`, then `18fa718`, with the forms of the receiver's
+logic of `4860c44` and `c2d88c6`). The design changes went through new
+runs of the flow, C19 and C23 (`runs/c19_signoff.rst`,
+`runs/c21_signoff.rst`), not ECOs, so no ECO script or patch belongs to
+them. The partition die
 is 96.768 x 47.520 um (4,598 um2) and the top die 494.100 x 197.640 um
 (97,654 um2), as derived in section 9 of the specification, within the
 die-area goals of 4,600 and 97,700 um2 in the locked limits.
