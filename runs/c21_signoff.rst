@@ -25,7 +25,7 @@ an empty folder and 12 threads per flow step.
 - C23, at ``c2d88c6`` (the sequence compare as an XOR reduction), from
   16:38 UTC. This is the run of record. The partition's sign-off passed
   at 17:30 and its ``--release`` from 17:30 to 18:09; the top's sign-off
-  passed at 19:41 and its ``--release`` ran from 19:41. The make ended at
+  passed at 19:41 and its ``--release`` from 19:41 to 20:56. The make ended at
   20:45 with status 2: of its own checks ``view-agreement`` failed
   (section 4) and the other eight passed.
 
@@ -117,7 +117,7 @@ Part                        Result
 Partition sign-off          SIGNOFF PASS, 28 checks, faults 7 of 7
 Partition ``--release``     SIGNOFF PASS, 29 checks, record 19 of 19
 Top sign-off                SIGNOFF PASS, 30 checks, faults 6 of 6
-Top ``--release``           running at this writing
+Top ``--release``           SIGNOFF PASS, 31 checks, record 19 of 19
 ==========================  ==========================================
 
 Figures of C23 against C20:

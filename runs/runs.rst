@@ -183,7 +183,8 @@ C23     both       make signoff at c2d88c6 in a    +14.2      0          +9.2 (F
                    fresh clone; partition          (pair)                (pair)                                partition
                    SIGNOFF PASS and --release                                                                  cells
                    PASS; top SIGNOFF PASS (setup
-                   +67.5 ps, hold +5.6 ps); own
+                   +67.5 ps, hold +5.6 ps) and
+                   --release PASS; own
                    checks pass but
                    view-agreement
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================

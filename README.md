@@ -14,8 +14,8 @@ SIGNOFF_FLAGS=--record` at commit `c2d88c6`, in a new clone with an
 empty build folder, which built both levels from synthesis. Both levels
 gave SIGNOFF PASS (partition 28 checks, top 30 checks), and `signoff run
 --release` passed at the partition (29 checks, record 19 of 19).
-**Both levels pass sign-off on C23.** The top's `signoff run --release`
-on C23 was running when this was written.
+`signoff run --release` on C23 passed at the top as well (31 checks,
+record 19 of 19). **Both levels pass sign-off on C23.**
 Of the own checks, eight pass (flat timing, Gray buses,
 targets, scan shift of both levels, top LVS, four-state reset, model
 check, gated clocks) and one misses: `make view-agreement` finds the
@@ -73,7 +73,7 @@ names another run.
 | Boundary paths, flat | 0 or more | +21.1 ps setup (SS, `scan_in[30]` to a partition's scan input), +19.7 ps hold (FF, partition to SRAM data pin), +23.5 ps hold into a partition | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +14.0 ps setup (SS, a partition's range compare), +6.7 ps hold (FF, the bridge's lookup staging register to a lookup SRAM's write-data pin), func and shift | same run |
 | Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C23 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; `--release` running at this writing | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C23; `signoff run signoff/ttb_top.toml --release` on C23 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C23; `signoff run signoff/ttb_top.toml --release` on C23 |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C23 |
 | Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 28,761 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C23 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
