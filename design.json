@@ -84,7 +84,8 @@
       "+test=lane_reset",
       "+test=core_reset",
       "+test=config",
-      "+test=calibration"
+      "+test=calibration",
+      "+test=crc_every_crossing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,8 +33,8 @@ module lane_receiver
     logic [11:0]              next_number;
     logic                     sequence_known;
     logic [3:0]               gap_count;
-    logic [11:0]              frame_number;
-    logic                     frame_unchecked;
+    logic [11:0]              follow_number;
+    logic                     follow_known;
 
     logic                     framing_byte;
     logic                     first_word;
@@ -43,9 +43,10 @@ module lane_receiver
     logic                     header_written;
     logic                     crc_mismatch;
     logic [11:0]              header_number;
+    logic                     follows;
     logic                     in_sequence;
-    logic                     number_checked;
     logic                     gap_crossing;
+    logic [11:0]              follow_next;
 
     // Input registers
     always_ff @(posedge clk) begin
@@ -122,20 +123,24 @@ module lane_receiver
 
     // Crossing-number sequence
     // Ten idle lane cycles between crossings stand for one crossing not
-    // sent. A header out of sequence sets the number expected next only once
-    // its crossing passes the CRC check, so one damaged number is never
-    // taken as the sequence.
-    assign header_number  = input_word[55:44];
-    assign in_sequence    = sequence_known && ((header_number ^ next_number) == 12'd0);
-    assign number_checked = input_valid && last_word && frame_unchecked && !crc_mismatch;
-    assign gap_crossing   = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
+    // sent. A header is in sequence when its number is the one expected
+    // next, or follows that of the header before it (one more, and one more
+    // for each crossing not sent between them); an in-sequence header sets
+    // the number expected next. One damaged number neither matches the
+    // sequence nor is followed by the next header, so it never sets it, and
+    // the CRC check plays no part.
+    assign header_number = input_word[55:44];
+    assign follows       = follow_known && (header_number == follow_number);
+    assign in_sequence   = follows || (sequence_known && (header_number == next_number));
+    assign gap_crossing  = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
+    assign follow_next   = header_number + 12'd1;
 
     always_ff @(posedge clk) begin
         if (rst || (state == HUNT)) begin
             sequence_known <= 1'b0;
             gap_count      <= 4'd0;
         end else begin
-            if (number_checked)
+            if (input_valid && first_word && in_sequence)
                 sequence_known <= 1'b1;
             if (input_valid && first_word)
                 gap_count <= 4'd0;
@@ -143,13 +148,15 @@ module lane_receiver
                 gap_count <= gap_crossing ? 4'd0 : gap_count + 4'd1;
         end
 
-        if (input_valid && first_word) begin
-            frame_number    <= header_number;
-            frame_unchecked <= header_good && !in_sequence;
-        end
+        if (rst)
+            follow_known <= 1'b0;
+        else if (input_valid && first_word)
+            follow_known <= header_good;
 
-        if ((input_valid && first_word) || number_checked || gap_crossing)
-            next_number <= (number_checked ? frame_number : next_number) + 12'd1;
+        if ((input_valid && first_word) || gap_crossing) begin
+            follow_number <= (input_valid && first_word) ? follow_next : follow_number + 12'd1;
+            next_number   <= (input_valid && first_word && in_sequence) ? follow_next : next_number + 12'd1;
+        end
     end
 
     // Write stage

@@ -742,6 +742,29 @@ module pair_tb;
         finish_steady(last_slot, restarted - stopped);
     endtask
 
+    // The hadronic lane sends every crossing with one bit of its CRC word
+    // inverted, from the first crossing after its reset (specification 3.2):
+    // late at the first release only, as the EM lane (4.4), then on time in
+    // every crossing with its CRC error reported and counted
+    task automatic run_crc_every_crossing();
+        int last_slot = 40;
+
+        for (int word = 0; word < 256; word++) begin
+            lookup[0][word]         = {$urandom(), $urandom(), $urandom(), $urandom()};
+            lookup_written[0][word] = 1'b1;
+        end
+
+        number_origin = 1 + 8 * $urandom_range(20, 200);
+        for (int slot = -3; slot <= last_slot + 1; slot++)
+            slot_mode[lane_slot_key(1, slot)] = SLOT_BAD_CRC;
+
+        start_steady(last_slot);
+        finish_steady(last_slot);
+        if (crc_count[1] < last_slot - 1)
+            fail($sformatf("had_crc_errors: %0d crossings counted by the bench, expected %0d or more",
+                           crc_count[1], last_slot - 1));
+    endtask
+
     task automatic wait_for(longint edge_number);
         while (cycle < edge_number)
             @(negedge core_clk);
@@ -776,11 +799,12 @@ module pair_tb;
         wait_for(40);
 
         case (test_name)
-            "boundary":       run_boundary();
-            "pedestal_write": run_pedestal_write();
-            "header_error":   run_header_error();
-            "sequence_break": run_sequence_break();
-            default:    fail($sformatf("unknown test %s", test_name));
+            "boundary":           run_boundary();
+            "pedestal_write":     run_pedestal_write();
+            "header_error":       run_header_error();
+            "sequence_break":     run_sequence_break();
+            "crc_every_crossing": run_crc_every_crossing();
+            default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
         $display("SUMMARY pair %s: %0d releases checked", test_name, results_checked);

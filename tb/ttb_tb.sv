@@ -1569,6 +1569,35 @@ module ttb_tb;
             end
     endtask
 
+    // Lane had4 sends every crossing with one bit of its CRC word inverted
+    // (specification 3.2), from the first one after its reset and again
+    // after a lane reset in traffic. The lane is on time at every release
+    // but the first one and the one after its relock; each of its frames
+    // has header bit 16 and trailer bit 9 set, and had_crc_errors of
+    // partition 4 counts every such crossing.
+    task automatic run_crc_every_crossing();
+        localparam int BAD_LANE  = 9;
+        localparam int LAST_SLOT = 46;
+
+        program_all_pages(0, 1'b0);
+        random_leads(10.0, 20.0);
+        keep_voter_ready(17.0);
+        number_origin = 1 + 8 * $urandom_range(20, 200);
+        for (int slot = -3; slot <= LAST_SLOT + 2; slot++)
+            slot_mode[lane_slot_key(BAD_LANE, slot)] = SLOT_BAD_CRC;
+        reset_window(BAD_LANE, 21, 27, RESET_LEADS[BAD_LANE]);
+
+        start_traffic(LAST_SLOT);
+        wait_slot(23);
+        short_lane_reset(BAD_LANE, 24, 3);
+        stop_traffic();
+        check_reset_outcomes();
+        check_all_counters();
+        if (crc_count[BAD_LANE] < LAST_SLOT - 6)
+            fail($sformatf("lane %0d: %0d crossings with a CRC error on time, expected %0d or more",
+                           BAD_LANE, crc_count[BAD_LANE], LAST_SLOT - 6));
+    endtask
+
     // ========================================================================
     // Core resets in traffic, vote after all-late crossings
     // ========================================================================
@@ -2067,14 +2096,15 @@ module ttb_tb;
         power_up();
 
         case (test_name)
-            "workload":    run_workload();
-            "handoff":     run_handoff();
-            "phase":       run_phase();
-            "lane_reset":  run_lane_reset();
-            "core_reset":  run_core_reset();
-            "config":      run_config();
-            "calibration": run_calibration();
-            default:       fail($sformatf("unknown test %s", test_name));
+            "workload":           run_workload();
+            "handoff":            run_handoff();
+            "phase":              run_phase();
+            "lane_reset":         run_lane_reset();
+            "core_reset":         run_core_reset();
+            "config":             run_config();
+            "calibration":        run_calibration();
+            "crc_every_crossing": run_crc_every_crossing();
+            default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
         finish_run();
