@@ -163,14 +163,20 @@ it starts is not written, and three bad headers in a row drop the lane back
 to hunting. Only a locked lane writes words into its buffer, each with its
 position and, on word 9, its CRC result.
 
-The receiver also follows the crossing numbers. The number that it expects
-next is one more than that of the last header whose crossing passed the CRC
-check, one more for every crossing since, written or not, and one more for
-every ten idle lane cycles between two crossings, which stand for a crossing
-not sent. A header whose number differs from the expected one, or that
-comes before any crossing has passed the check since the receiver last left
-hunting, is out of sequence. Its entry in the buffer carries the CRC-error
-tag.
+The receiver also follows the crossing numbers. Ten idle lane cycles between
+two crossings stand for a crossing not sent. A header is in sequence when its
+number is the one expected next, or when it follows the number of the header
+before it: one more, and one more for every crossing not sent between the
+two (a bad header gives no number to follow). A header in sequence sets the number expected next to one more than its
+own; every other header position, and every crossing not sent, adds one to
+it. No number is expected after the receiver leaves hunting until a header is
+in sequence, so the header found by hunting is out of sequence. A header out
+of sequence has the CRC-error tag on its entry in the buffer. One damaged
+number is neither the number expected nor followed by the next header's, so
+it never sets the sequence, and the header after it is in sequence. A lane
+whose numbers jump has its first header after the jump out of sequence and
+the next one in sequence. The CRC check plays no part in the sequence, so a
+lane whose CRC check fails in every crossing stays in sequence.
 
 A word sampled at the lane pins is written to the buffer two lane cycles
 later, and becomes visible at the buffer head two or three core cycles after
@@ -299,8 +305,8 @@ A late lane drops every word at its head, headers included, except a newer
 header whose number is in sequence (section 3.3), which it keeps for its own
 release. A header ``h`` is newer when ``(h - release_crossing) mod 4096`` is
 between 1 and 2047. A header's number is used before its crossing's CRC word
-arrives, so a late lane takes only a number that follows from a crossing
-that passed the check. A header whose number is damaged is out of sequence.
+arrives, so a header is judged in sequence by the numbers of the headers
+before it only. A header whose number is damaged is out of sequence.
 A late lane drops it with its crossing's words, and an on-time lane finds it
 late at the release, so that crossing is late on the lane either way. The
 next header is in sequence and on time, and no crossing carries another
@@ -950,6 +956,15 @@ c2d88c6    ``lane_receiver.sv``: the sequence  the equality form synthesized 19 
                                                global route (run C22), against 2,564
                                                um2 for this form, which is at 59.7%
                                                utilization routed (run C23)
+5187775    ``lane_receiver.sv``: a header is   a lane whose CRC check failed in every
+           also in sequence when it follows    crossing never set the sequence, so it was
+           the number of the header before     late at every release with its CRC errors
+           it; the CRC check no longer sets    unreported (partition bench, test
+           the sequence                        ``crc_every_crossing``; top bench, test
+                                               ``crc_every_crossing``); of 24
+                                               equivalent forms this one synthesized
+                                               smallest, 2,066.6 um2 against 2,067.4 um2
+                                               before the change
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
