@@ -961,10 +961,10 @@ c2d88c6    ``lane_receiver.sv``: the sequence  the equality form synthesized 19 
            the number of the header before     late at every release with its CRC errors
            it; the CRC check no longer sets    unreported (partition bench, test
            the sequence                        ``crc_every_crossing``; top bench, test
-                                               ``crc_every_crossing``); of 24
-                                               equivalent forms this one synthesized
-                                               smallest, 2,066.6 um2 against 2,067.4 um2
-                                               before the change
+                                               ``crc_every_crossing``); the smallest
+                                               in synthesis of 16 equivalent forms
+                                               (2,066.6 to 2,222.2 um2, against
+                                               2,067.4 um2 before the change)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
