@@ -187,6 +187,14 @@ C23     both       make signoff at c2d88c6 in a    +14.2      0          +9.2 (F
                    --release PASS; own
                    checks pass but
                    view-agreement
+C24     both       make signoff at 2bce23e in a    +5.8       0          +6.5 (FF)    0            0 router   2,552 um2     ``c24_signoff.rst``
+                   fresh clone (follow rule of     (pair)                (pair)                                partition
+                   the number sequence);                                                                       cells
+                   partition SIGNOFF PASS and
+                   --release PASS; top SIGNOFF
+                   PASS (setup +54.2 ps, hold
+                   +7.5 ps) and --release PASS;
+                   all nine own checks pass
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

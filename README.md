@@ -7,99 +7,94 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing and its ECO, run C23](runs/c23_top_routed.png)
+![Top after routing and its ECO, run C24](runs/c24_top_routed.png)
 
-The run of record is C23 (`runs/c21_signoff.rst`): `make -j2 signoff
-SIGNOFF_FLAGS=--record` at commit `c2d88c6`, in a new clone with an
+The run of record is C24 (`runs/c24_signoff.rst`): `make -j2 signoff
+SIGNOFF_FLAGS=--record` at commit `2bce23e`, in a new clone with an
 empty build folder, which built both levels from synthesis. Both levels
 gave SIGNOFF PASS (partition 28 checks, top 30 checks), and `signoff run
 --release` passed at the partition (29 checks, record 19 of 19).
-`signoff run --release` on C23 passed at the top as well (31 checks,
-record 19 of 19). **Both levels pass sign-off on C23.**
-Of the own checks, eight pass (flat timing, Gray buses,
-targets, scan shift of both levels, top LVS, four-state reset, model
-check, gated clocks) and one misses: `make view-agreement` finds the
-partition's slow view reading 4.2 to 8.5 ps more setup than flat timing
-on `lut_read` of five partitions and `lut_addr[0]` of one, against its
-bar of 4 ps, at pins with 506 ps or more of slack; the miss stands in
-`signoff/pending` and its cause was not found. The hand-off views were not written again for C23; `make
--j3 handoff` last ran on C20's layout.
+`signoff run --release` on C24 passed at the top as well (31 checks,
+record 19 of 19). **Both levels pass sign-off on C24.**
+All nine own checks of the make pass (flat timing, partition view
+agreement, Gray buses, targets, scan shift of both levels, top LVS,
+four-state reset, model check, gated clocks).
+The hand-off views were not written again for C24; `make -j3 handoff`
+last ran on C20's layout.
 
-C23 carries a new keep rule for a late lane. Each receiver follows the
-crossing numbers of its lane (one more at every header, written or not,
-and at every ten idle lane cycles between crossings, checked against the
-CRC) and tags a header whose number is out of sequence. A late lane keeps
-only an untagged newer header for its own release (sections 3.3 and 4.4
-of the specification). A damaged number after a pause, a lane reset or a
-stop of the grid is now dropped with its crossing, and a header lost on
-an early lane costs only its own crossing. The partition bench's
-`sequence_break` and the top bench's `lane_reset`, `handoff` and
-`workload` runs test these cases, and each fails on the RTL before the
-change. C19 to C20 had repaired a pedestal written in traffic
-(`pedestal_write`) and the first form of the keep rule (`header_error`).
-Release 1.1 (tag `v1.1`, run C17) and release 1.0 (tag `v1.0`, run C14)
-hold the RTL before these repairs (`doc/release_notes.rst`). The open
-items are listed below.
+C24 carries the receiver's follow rule. Each receiver follows the
+crossing numbers of its lane: a header is in sequence when its number is
+the one expected next, or when it follows the number of the header
+before it (one more, and one more for each crossing not sent between
+them, counted as ten idle lane cycles). A header out of sequence is
+tagged, and a late lane keeps only an untagged newer header for its own
+release (sections 3.3 and 4.4 of the specification). The CRC check
+plays no part in the sequence, so a lane whose CRC check fails in every
+crossing is on time from the header after the first release and has
+its CRC error reported and counted in every crossing (section 3.2). A
+damaged number is still dropped with its crossing, after a pause, a lane
+reset or a stop of the grid, and a header lost on an early lane costs
+only its own crossing. The partition bench's `crc_every_crossing` and
+the top bench's `crc_every_crossing` test the persistent CRC error, and
+each fails on the RTL of C23; `sequence_break`, `lane_reset`, `handoff`
+and `workload` keep testing the damaged-number cases. Release 1.1 (tag
+`v1.1`, run C17) and release 1.0 (tag `v1.0`, run C14) hold the RTL
+before these repairs (`doc/release_notes.rst`). The open items are
+listed below.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Figures come from the run of record C23 (`runs/c21_signoff.rst`, the
-make at commit `c2d88c6` and the runs on its results) unless the row
+Figures come from the run of record C24 (`runs/c24_signoff.rst`, the
+make at commit `2bce23e` and the runs on its results) unless the row
 names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C23 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C24 |
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C23 |
-| Bench, coverage | every run, 90% lines and branches | 27 of 27 items, 99.76% lines, 99.22% branches | top sign-off of C23 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 18 of 20 (survivors 12, 104 and 106; 106 is caught by a test added after C23) | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench (survivor 10); at a release, where only the top's bench counts, 28 of 30 and 18 of 20 (survivors 10, 18, 90 and 91) | partition sign-off of C23 and its `--release` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C23; `signoff run signoff/ttb_pair.toml --release` on C23 |
-| Partition cells | 23,000 planned | 14,040 (synthesis), 15,264 (routed) | run C23 |
-| Partition setup, SS | 0 or more | +14.2 ps func (a ring's range compare), +369.7 ps shift | partition sign-off of C23 |
-| Partition hold, FF | 0 or more | +9.2 ps (a deskew read register to a buffer head's scan input) | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 224.1 ps, 51.5 ps (SS, all 16 lanes) | `make flat-timing` on C23 |
-| Gray bus delay and spread | 700 ps, 150 ps | 130.5 ps, 56.0 ps (SS); 67.2 ps, 30.2 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C23 |
-| Partition static IR drop | 1.0% | 0.42% VDD, 0.50% VSS | partition sign-off of C23 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's 36 of the 50 windows of this layout, stock markers only | partition sign-off of C23 |
-| Partition utilization | 58% within 2 points | 59.7% routed (C21: 60.5%, missed) | `make targets` on C23 |
-| SLVT share | 28% of cells or less | 0% (partition, 15,264 cells), 6.1% (top, 28,761 cells) | `make targets` on C23 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C23 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C23 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` and `make top-scan-check` on C23 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 466.1 ps, 84.6 ps (SS) | `make flat-timing` on C23 |
-| Boundary paths, flat | 0 or more | +21.1 ps setup (SS, `scan_in[30]` to a partition's scan input), +19.7 ps hold (FF, partition to SRAM data pin), +23.5 ps hold into a partition | same run |
-| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +14.0 ps setup (SS, a partition's range compare), +6.7 ps hold (FF, the bridge's lookup staging register to a lookup SRAM's write-data pin), func and shift | same run |
-| Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C23 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C23; `signoff run signoff/ttb_top.toml --release` on C23 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C23 |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 28,761 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C23 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
-| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.3 ps median, -4.1 to +1.8 ps over flat on all 896 outputs (met); setup at SS +0.1 ps median, -2.3 to +8.5 ps, **missed** on `lut_read` of five partitions and `lut_addr[0]` of one (+4.2 to +8.5 ps, with 506 ps or more of slack in flat timing) | `make view-agreement` on C23 (`runs/excerpts/view_agreement_c23.txt`), listed in `signoff/pending` |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C23 |
-| Top clock-pin slew, TT | 60 ps | 41.1 ps, every register pin | same run |
-| Top setup, SS | 0 or more | +67.5 ps func (a partition's scan output to `scan_out[31]`; +78.4 ps to a register), +278.1 ps shift | same run |
-| Top hold, FF | 0 or more | +5.6 ps (`scan_in[10]` to a partition's scan input) | same run |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C24 |
+| Bench, coverage | every run, 90% lines and branches | 28 of 28 items, 99.76% lines, 99.23% branches | top sign-off of C24 |
+| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 (survivors 12 and 106) | same run |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench (survivor 10); at a release, where only the top's bench counts, 28 of 30 and 19 of 20 (survivors 10, 18 and 90) | partition sign-off of C24 and its `--release` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C24; `signoff run signoff/ttb_pair.toml --release` on C24 |
+| Partition cells | 23,000 planned | 14,053 (synthesis), 15,304 (routed) | run C24 |
+| Partition setup, SS | 0 or more | +5.8 ps func (a ring's range compare), +377.2 ps shift | partition sign-off of C24 |
+| Partition hold, FF | 0 or more | +6.5 ps (between two registers of a tower's calibration, at the scan input) | same run |
+| Lane clock insertion and skew | 350 ps, 80 ps | 222.4 ps, 49.4 ps (SS, all 16 lanes) | `make flat-timing` on C24 |
+| Gray bus delay and spread | 700 ps, 150 ps | 125.4 ps, 53.7 ps (SS); 64.7 ps, 28.5 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C24 |
+| Partition static IR drop | 1.0% | 0.41% VDD, 0.34% VSS | partition sign-off of C24 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's 36 of the 50 windows of this layout, stock markers only | partition sign-off of C24 |
+| Partition utilization | 58% within 2 points | 59.8% routed (C21: 60.5%, missed) | `make targets` on C24 |
+| SLVT share | 28% of cells or less | 0% (partition, 15,304 cells), 6.0% (top, 29,474 cells) | `make targets` on C24 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C24 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C24 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` and `make top-scan-check` on C24 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 459.2 ps, 83.0 ps (SS) | `make flat-timing` on C24 |
+| Boundary paths, flat | 0 or more | +41.8 ps setup (SS, `scan_in[30]` to a partition's scan input), +18.9 ps hold (FF, partition to a bank SRAM's data pin), +27.4 ps hold into a partition | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +5.6 ps setup (SS, a partition's range compare), +6.5 ps hold (FF, between two registers of a partition's tower calibration), func and shift | same run |
+| Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C24 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C24; `signoff run signoff/ttb_top.toml --release` on C24 |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C24 |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 29,474 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C24 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23 or C24; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
+| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.8 ps median, -1.3 to +2.0 ps over flat on all 896 outputs; setup at SS -0.4 ps median, -3.2 to +2.5 ps (met; C23 had missed by up to 8.5 ps at `lut_read`) | `make view-agreement` on C24 (`runs/excerpts/view_agreement_c24.txt`) |
+| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C24 |
+| Top clock-pin slew, TT | 60 ps | 40.8 ps, every register pin | same run |
+| Top setup, SS | 0 or more | +54.2 ps func (the bridge's address register to a lookup port's read-data register), +289.2 ps shift | same run |
+| Top hold, FF | 0 or more | +7.5 ps (a bank word register to a crossbar pipeline register, and the bridge's lookup staging register to a lookup SRAM) | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
-| Top gate-level simulation | every test, four starts | pass, 14 of 14 | same run |
-| Top bench, coverage, mutants | pass | pass; bench 27 of 27, mutants 29 of 30 and 18 of 20 | same run |
+| Top gate-level simulation | every test, four starts | pass, 16 of 16 | same run |
+| Top bench, coverage, mutants | pass | pass; bench 28 of 28, mutants 29 of 30 and 19 of 20 | same run |
 
 ## Open items
 
-- The run of record C23 built both levels from an empty build folder at
-  `c2d88c6` (`runs/c21_signoff.rst`). The partition is at 59.7%
-  utilization against 58 +- 2, 0.3 points under the limit. The keep
-  rule's sequence logic first left it at 60.5% (run C21), and the form
-  of record was chosen among equivalent forms of the same logic by the
-  flow's synthesis area (section 3 of the record). Any later growth of
-  the partition has no room.
-- The test that catches the top's survivor 106 (two silent crossings and
-  a jump in the numbering, in the bench's `core_reset` run, commit
-  `35fb77c`) was added after C23. The top bench passes with it on the
-  RTL (`signoff run --only lock,design,bench`), and a copy of the RTL
-  with that mutant fails it, but no sign-off run has drawn with it yet.
+- The run of record C24 built both levels from an empty build folder at
+  `2bce23e` (`runs/c24_signoff.rst`). The partition is at 59.8%
+  utilization against 58 +- 2, 0.2 points under the limit. The form of
+  the receiver's sequence logic was chosen among 16 equivalent forms by
+  the flow's synthesis area (2,066.6 to 2,222.2 um2; section 3 of the
+  record), as for C23. Any later growth of the partition has no room.
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
@@ -119,34 +114,39 @@ names another run.
   router then counted M6 and M7 at over 1.5 times their capacity, and the
   detailed router did not converge (`runs/c13_signoff.rst`, section 2).
 - DRC coverage: sign-off's DRC draws 200 of the top's 1,000 windows and
-  36 of the partition's 50. Both layouts of C23 are new, and only
+  36 of the partition's 50. Both layouts of C24 are new, and only
   sign-off's own draws have been made on them. On C20's partition `make
   drc-coverage` drew 49 of the 50 over 11 draws, and on C17's and C13's
   tops 649 and 789 of the 1,000, all with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`,
   `runs/excerpts/drc_coverage_ttb_top.txt`,
   `runs/excerpts/drc_coverage_ttb_top_c13.txt`); those layouts are not
-  C23's.
-- Own check `make view-agreement` misses on C23 (`signoff/pending`): the
-  partition's slow view reads 4.2 to 8.5 ps more setup than flat timing
-  on `lut_read` of partitions 1, 2, 5, 6 and 7 and on `lut_addr[0]` of
-  partition 1 (bar 4 ps), pins with 506 ps or more of setup slack in
-  flat timing. Hold at FF, the reading the check was written for,
-  agrees within -4.1 to +1.8 ps on all 896 outputs. The cause was not
-  found (C20 missed on `lut_read` of four partitions).
-- Hold margins are thin: +9.2 ps at FF in the partition, +5.6 ps at FF
-  in the top's sign-off (`scan_in[10]` to a partition's scan input),
-  +6.7 ps at FF in flat timing over the whole chip (the bridge's lookup
-  staging register to a lookup SRAM's write-data pin, a top path),
-  +19.7 ps from a partition to an SRAM data pin. Setup inside the
-  partition is +14.2 ps at SS (C20 +25.4 ps), and +14.0 ps in flat
-  timing. The post-route ECO keeps its 22 ps hold
+  C24's.
+- Own check `make view-agreement` passes on C24 (setup at SS within
+  -3.2 to +2.5 ps of flat timing on all 896 partition outputs), where
+  C23 missed by 4.2 to 8.5 ps on `lut_read` of five partitions. The
+  path of C23's worst pin, `u_pair1/lut_read`, read in both sessions,
+  shows the cause (`runs/c24_signoff.rst`, section 5): flat timing
+  reached the top's first gate 4.4 ps later and with 95.3 ps of slew
+  against the view's 81.1 ps, which cost that gate 3.4 ps more. The
+  view drives the top's net from its pin with the slew of its table,
+  while flat timing sees the partition's output buffer (BUFx2) drive
+  its own wire to the pin and the top's net as one. The agreement of
+  this output therefore depends on the top's wire at each partition,
+  and a later layout can miss the bar again; flat timing judges the
+  boundary in either case.
+- Margins are thin: hold +6.5 ps at FF in the partition (between two
+  registers of a tower's calibration), +7.5 ps at FF in the top's
+  sign-off, +6.5 ps at FF in flat timing over the whole chip (the same
+  partition path), +18.9 ps from a partition to an SRAM data pin. Setup
+  inside the partition is +5.8 ps at SS (C23 +14.2 ps, C20 +25.4 ps), and
+  +5.6 ps in flat timing, on a ring's range compare. The post-route ECO keeps its 22 ps hold
   margin for endpoints reached from a partition. Residues of the views,
   each from the Liberty model's single arc: hold at SS from a partition
   reads about 18 ps over flat (median), setup at FF about 10 ps over, and
   the check arcs into a partition are nominal; hold across the boundary
   is judged by flat timing.
-- Repeatability: C23, on the present RTL, was not repeated, so its
+- Repeatability: C24, on the present RTL, was not repeated, so its
   databases have no repeat to compare with. Before the repairs the
   partition gave equal databases at every stage on
   runs P14, C3, C8, C9, C11, C12, C13, C14, C16 and C17, at 6 and 12
@@ -163,15 +163,13 @@ names another run.
   777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
   and is not in the flow (commit `3027dc4`, run E9,
   `runs/e9_incremental_eco.rst`).
-- Three mutants of the top's draw survive the bench (29 of 30 and 18 of
+- Two mutants of the top's draw survive the bench (29 of 30 and 19 of
   20 caught, above the bars), and one of the partition's with its own
-  bench (at a release, where only the top's bench counts, four: 10, 18,
-  90 and 91). Survivor 106 of the top delays one lane's late bit into
-  the all-late summary by a cycle; the test added after C23 catches it
-  (above). Survivor 91 of the partition clears the receiver's idle
-  count at the first data word after a header instead of at the header;
-  the count is read only between crossings, after that word, so no
-  output changes (`runs/c21_signoff.rst`, section 5). Survivor 12 of the
+  bench (at a release, where only the top's bench counts, three: 10, 18
+  and 90). The draw numbers its mutants anew in each run. C23's top
+  survivor that delayed one lane's late bit into the all-late summary
+  was caught in C24's draw by the `core_reset` test of `35fb77c`.
+  Survivor 12 of the
   top and survivor 10 of the partition feed one elastic-buffer entry's
   clock gate an inverted clock, which stores the same word half a lane
   cycle early and shows at no port. The own check `make gate-clock`
@@ -180,7 +178,8 @@ names another run.
   its lane clock, and sign-off's `faults` check plants the inversion
   (`gate_clock_inverted`) and sees it fail. Sign-off's bench may not bind
   into the design and its mutant netlist holds no assertions, so the
-  draws still count both as survivors. Survivor 104, in the buffer of
+  draws still count both as survivors. Survivor 106 (C23's 104), in
+  the buffer of
   lane 3 (`u_pair1.had_buffer`), makes the lane side's clear request
   (`lane_request`) fall one lane cycle after the lane's reset ends
   instead of one cycle after the clear. The clear has then always
@@ -209,7 +208,7 @@ names another run.
   every cycle against the reference model, and catches survivors 18
   (overflow bits) and 90 (a stray bank write after a four-cycle core
   reset) of the partition's draw. An extra bench does not count at a
-  release, where that draw reads 28 of 30 and 18 of 20 (run C23).
+  release, where that draw reads 28 of 30 and 19 of 20 (run C24).
 - In shift mode OpenSTA with the kit's Liberty views leaves the gated
   buffer entries unclocked, so the hand-off timing compares shift mode
   without them (`doc/integration.rst`, section 10).
@@ -232,10 +231,12 @@ the pedestal with the thresholds, so that a pedestal written in traffic
 reaches each ring whole (commit `02bfa17`); and a late lane keeps a
 header only when its crossing number is in sequence at the receiver
 (commits `e98b7ef`, then `18fa718`, with the forms of the receiver's
-logic of `4860c44` and `c2d88c6`). The design changes went through new
-runs of the flow, C19 and C23 (`runs/c19_signoff.rst`,
-`runs/c21_signoff.rst`), not ECOs, so no ECO script or patch belongs to
-them. The partition die
+logic of `4860c44` and `c2d88c6`); and a header is also in sequence when
+it follows the number of the header before it, so that a lane whose CRC
+check fails in every crossing keeps its sequence (commit `5187775`). The
+design changes went through new runs of the flow, C19, C23 and C24
+(`runs/c19_signoff.rst`, `runs/c21_signoff.rst`, `runs/c24_signoff.rst`),
+not ECOs, so no ECO script or patch belongs to them. The partition die
 is 96.768 x 47.520 um (4,598 um2) and the top die 494.100 x 197.640 um
 (97,654 um2), as derived in section 9 of the specification, within the
 die-area goals of 4,600 and 97,700 um2 in the locked limits.
