@@ -56,7 +56,8 @@
       "+test=core_reset",
       "+test=config",
       "+test=calibration",
-      "+test=crc_every_crossing"
+      "+test=crc_every_crossing",
+      "+test=page_phase"
     ],
     "timescale": "1ns/1ps"
   },

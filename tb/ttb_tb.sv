@@ -1367,6 +1367,54 @@ module ttb_tb;
     endtask
 
     // ========================================================================
+    // Page writes at every phase of a crossing
+    // ========================================================================
+
+    // The page that a crossing uses is the one latched at the previous
+    // release, so no crossing mixes pages (specification 4.7). Pages 0 and 1
+    // of partitions 0 to 3 hold different random lookups, and the lanes send
+    // on time in every crossing. The page register of these partitions in
+    // turn is toggled between 0 and 1 by 25 writes that start 0 to 24 core cycles
+    // after a marker, 11 slots (275 cycles) apart. The ring clock is ten core
+    // cycles and a crossing 25, so the writes are performed at five phases of
+    // the crossing, five cycles apart, which fall among the lookup reads of
+    // cycles 1 to 19 and after them. check_frame takes each crossing on one
+    // page only: the old or the new one where the previous release fell
+    // between the write's request and its response, the new one after that.
+    task automatic run_page_phase();
+        localparam int WRITES     = 25;
+        localparam int SPACING    = 11;
+        localparam int FIRST_SLOT = 4;
+        localparam int SWITCHED   = 4;
+        bit [SWITCHED-1:0] on_page_1;
+
+        for (int pair = 0; pair < PAIRS; pair++)
+            write_pair_settings(pair, random_settings(4), 4);
+        program_all_pages(0, 1'b0);
+        for (int pair = 0; pair < SWITCHED; pair++)
+            program_page(pair, 1, 1'b0);
+        for (int lane = 0; lane < LANES; lane++)
+            lane_lead[lane] = 17.0 + 0.1 * lane;
+        number_origin = 1 + 8 * $urandom_range(20, 200);
+
+        start_traffic(FIRST_SLOT + SPACING * WRITES + 2);
+        on_page_1 = '0;
+        for (int index = 0; index < WRITES; index++) begin
+            int     pair;
+            longint start;
+            pair  = index % SWITCHED;
+            start = marker_edge(FIRST_SLOT + SPACING * index) + longint'(index);
+            if (cycle > start)
+                fail($sformatf("bench: page write %0d could not start at edge %0d", index, start));
+            wait_edge(start);
+            on_page_1[pair] = !on_page_1[pair];
+            reg_write(pair_address(pair, PAIR_PAGE), 16'(on_page_1[pair]));
+        end
+        stop_traffic();
+        check_all_counters();
+    endtask
+
+    // ========================================================================
     // Phase sweep of the slowest lane around the release edge
     // ========================================================================
 
@@ -2104,6 +2152,7 @@ module ttb_tb;
             "config":             run_config();
             "calibration":        run_calibration();
             "crc_every_crossing": run_crc_every_crossing();
+            "page_phase":         run_page_phase();
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
