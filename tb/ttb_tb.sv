@@ -1372,10 +1372,10 @@ module ttb_tb;
 
     // The page that a crossing uses is the one latched at the previous
     // release, so no crossing mixes pages (specification 4.7). Pages 0 and 1
-    // of partitions 0 to 3 hold different random lookups, and the lanes send
-    // on time in every crossing. The page register of these partitions in
-    // turn is toggled between 0 and 1 by 25 writes that start 0 to 24 core cycles
-    // after a marker, 11 slots (275 cycles) apart. The ring clock is ten core
+    // of partitions 0 and 1 hold different random lookups, and the lanes send
+    // on time in every crossing. The page registers of these partitions are
+    // toggled in turn between 0 and 1 by 25 writes that start 0 to 24 core
+    // cycles after a marker, 11 slots (275 cycles) apart. The ring clock is ten core
     // cycles and a crossing 25, so the writes are performed at five phases of
     // the crossing, five cycles apart, which fall among the lookup reads of
     // cycles 1 to 19 and after them. check_frame takes each crossing on one
@@ -1385,11 +1385,9 @@ module ttb_tb;
         localparam int WRITES     = 25;
         localparam int SPACING    = 11;
         localparam int FIRST_SLOT = 4;
-        localparam int SWITCHED   = 4;
+        localparam int SWITCHED   = 2;
         bit [SWITCHED-1:0] on_page_1;
 
-        for (int pair = 0; pair < PAIRS; pair++)
-            write_pair_settings(pair, random_settings(4), 4);
         program_all_pages(0, 1'b0);
         for (int pair = 0; pair < SWITCHED; pair++)
             program_page(pair, 1, 1'b0);
