@@ -37,7 +37,9 @@ R4   high      A release that waits for every lane stalls all lanes when one   T
                lane is in reset, and the others overflow.                      flagged, and its partner is read alone.
 R5   medium    The top's AND of ``pair_ready`` is older than the head that     Lateness is decided in the partition at the release edge and    bench run ``phase``
                the partition reads, so the two disagree on lateness.           returned in the status word. The AND is only monitored.
-R6   medium    A page switch splits one crossing across two pages.             The page is latched at release n for crossing n + 1.            bench run ``handoff``
+R6   medium    A page switch splits one crossing across two pages.             The page is latched at release n for crossing n + 1.            bench runs ``handoff`` and
+                                                                                                                                               ``page_phase`` (page writes performed at
+                                                                                                                                               five phases of a crossing)
 R7   medium    A saturated digitizer becomes an ordinary tower after the       A raw 255 or a clamp overflow gives 255 with the saturation     bench run ``calibration``
                pedestal and gain.                                              bit, and either saturated side forces the total to 511.
 R8   high      The core clock budget of 560 ps leaves nothing for OCV or the   An unbranched trunk to the spine centre and a balanced tree,    ``make flat-timing`` on runs P14 and E7,

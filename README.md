@@ -195,6 +195,18 @@ names another run.
   shortest length and lane 3's reset with a full buffer. Each reset lane
   runs a quarter cycle off the core edges, so phases at which a
   synchronizer decides by a hair are not tested for an exact outcome.
+- The top bench's `page_phase` run toggles the page registers of two
+  partitions in traffic by 25 ring writes, performed at five phases of
+  a crossing (schedule cycles 3, 8, 13, 18 and 23), and checks that no
+  crossing mixes pages (section 4.7 of the specification). It fails
+  when the page reaches the lookup address between releases (lane
+  deskew's page latch taken in every cycle but the release: 15 errors).
+  It does not check at which release a write takes effect: a ring write
+  lasts about 190 core cycles from request to response, so the bench
+  takes the old or the new page for every crossing released during it,
+  and a page that took effect one release early would pass at the top's
+  ports. No bench checks that timing; the partition bench uses page 0
+  only.
 - Bits 2, 5, 6 and 7 of the partition status word (lock at the release
   and buffer overflow) reach no top port. Section 4.9 of the
   specification gives the reason: the user reads lock and overflow in
