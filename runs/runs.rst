@@ -195,6 +195,13 @@ C24     both       make signoff at 2bce23e in a    +5.8       0          +6.5 (F
                    PASS (setup +54.2 ps, hold
                    +7.5 ps) and --release PASS;
                    all nine own checks pass
+C25     both       make signoff at cbfdb39 in a    +3.6       0          +6.8 (FF)    0            0 router   2,552 um2     ``c25_signoff.rst``
+                   fresh clone (C24's RTL and      (pair)                (pair)                                partition
+                   flow, bench with                                                                            cells
+                   ``page_phase``); partition
+                   SIGNOFF PASS and --release
+                   PASS; top sign-off running
+                   at this writing
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

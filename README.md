@@ -22,6 +22,16 @@ four-state reset, model check, gated clocks).
 The hand-off views were not written again for C24; `make -j3 handoff`
 last ran on C20's layout.
 
+Run C25 (`runs/c25_signoff.rst`) is the same make at commit `cbfdb39`,
+with the RTL, flow and constraints of C24 and one test more in the top
+bench, `page_phase`. The partition gave SIGNOFF PASS (28 checks) and
+`--release` PASS (29 checks, record 19 of 19), on a layout that is not
+C24's (setup +3.6 ps at SS, hold +6.8 ps at FF). At the top, 26 of
+sign-off's checks had passed (bench 29 of 29 items, mutants, gate-level
+simulation, slack) and DRC, faults and record were still running when
+this was written; the make's own checks come after them.
+The figures below are C24's unless a row names C25.
+
 C24 carries the receiver's follow rule. Each receiver follows the
 crossing numbers of its lane: a header is in sequence when its number is
 the one expected next, or when it follows the number of the header
@@ -139,15 +149,19 @@ names another run.
   registers of a tower's calibration), +7.5 ps at FF in the top's
   sign-off, +6.5 ps at FF in flat timing over the whole chip (the same
   partition path), +18.9 ps from a partition to an SRAM data pin. Setup
-  inside the partition is +5.8 ps at SS (C23 +14.2 ps, C20 +25.4 ps), and
+  inside the partition is +5.8 ps at SS (C25 +3.6 ps, C23 +14.2 ps, C20 +25.4 ps), and
   +5.6 ps in flat timing, on a ring's range compare. The post-route ECO keeps its 22 ps hold
   margin for endpoints reached from a partition. Residues of the views,
   each from the Liberty model's single arc: hold at SS from a partition
   reads about 18 ps over flat (median), setup at FF about 10 ps over, and
   the check arcs into a partition are nominal; hold across the boundary
   is judged by flat timing.
-- Repeatability: C24, on the present RTL, was not repeated, so its
-  databases have no repeat to compare with. Before the repairs the
+- Repeatability: C25 ran the make of C24 again on the same RTL, flow
+  and constraints, and its partition layout differs from C24's from the
+  placed design on (synthesis the same, 2,066.6 um2; routed cell area
+  2,551.5 against 2,551.7 um2, setup +3.6 against +5.8 ps). Which
+  stage first differed is not known: C24's stage checksums were not
+  kept. Before the repairs the
   partition gave equal databases at every stage on
   runs P14, C3, C8, C9, C11, C12, C13, C14, C16 and C17, at 6 and 12
   threads. The top gave equal databases through the tree step on C9,
@@ -163,6 +177,12 @@ names another run.
   777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
   and is not in the flow (commit `3027dc4`, run E9,
   `runs/e9_incremental_eco.rst`).
+- C25's partition draw left survivor 91, which inverts `first_word` in
+  the condition that clears the receiver's idle count at a header. By
+  reading the receiver, no output can show it: the count is neither
+  counted nor read while the word position is not 0, and the frame's
+  next word clears it (`runs/c25_signoff.rst`, section 3). No proof was
+  run for it.
 - Two mutants of the top's draw survive the bench (29 of 30 and 19 of
   20 caught, above the bars), and one of the partition's with its own
   bench (at a release, where only the top's bench counts, three: 10, 18
