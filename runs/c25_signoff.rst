@@ -20,9 +20,11 @@ step, from 00:06 UTC.
 The partition's sign-off passed at 01:33 and its ``--release`` ran from
 01:34 to 02:30. The top's flow started once the partition's views were
 written, while the partition's sign-off ran, and the top's sign-off
-started at 04:00. At 04:37, 26 of its checks had passed (among them
-bench 29 of 29 items, coverage, mutants, gate-level simulation, slack,
-IR drop and LVS) and DRC, faults and record were still running.
+started at 04:00 and passed at 05:06. The top's ``--release`` started at
+05:07. The make's own checks and the top's ``--release`` were still
+running when this was written. The routed top is in
+``runs/c25_top_routed.png`` and the stage checksums of both levels in
+``runs/excerpts/stage_times_c25.txt``.
 
 2 The test
 ==========
@@ -86,6 +88,24 @@ The partition's layout is not C24's, although synthesis gave the same
 netlist area and the flow's inputs are the same files: the figures above
 differ from C24's from the placed design on. Which stage first differed
 is not known, since C24's stage checksums were not kept.
+
+Top (``build/signoff/ttb_top``):
+
+- SIGNOFF PASS, 30 checks, faults 6 of 6.
+- 20,196 cells after synthesis, 4,348.2 um2 of cells (C24 4,380.2),
+  586,437 um of wire.
+- Setup +38.5 ps at SS func (the bridge's ``cfg_write`` to a lookup
+  port's ``cfg_rdata`` register; C24 +54.2 ps), +289.0 ps shift; hold
+  +6.9 ps at FF (the bridge's ``lookup_staging[75]`` to a lookup SRAM's
+  data pin; C24 +7.5 ps); clock-pin slew 51.0 ps at TT (C24 40.8 ps,
+  limit 60 ps); output-port skew 12.2 ps at SS; IR drop 1.21% VDD, 1.17%
+  VSS; 162.9 mW; 0 routing violations; DRC on sign-off's 200 of the 1,000
+  windows, 81,932 stock markers in 15 rules, none judged.
+- Bench 29 of 29 items (the nine tests, ``page_phase`` among them, and
+  the partition's own), coverage 99.76% lines and 99.23% branches,
+  mutants 29 of 30 and 19 of 20 (survivors 12, an entry clock gate's
+  inverted clock, and 106, the lane side's clear request; the README's
+  open items give both).
 
 Survivor 91 of the partition's draw inverts ``first_word`` in the
 condition that clears the receiver's idle count (``gap_count``) at a

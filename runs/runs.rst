@@ -200,8 +200,10 @@ C25     both       make signoff at cbfdb39 in a    +3.6       0          +6.8 (F
                    flow, bench with                                                                            cells
                    ``page_phase``); partition
                    SIGNOFF PASS and --release
-                   PASS; top sign-off running
-                   at this writing
+                   PASS; top SIGNOFF PASS (setup
+                   +38.5 ps, hold +6.9 ps)
+                   (own checks and top --release
+                   running at this writing)
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -26,10 +26,11 @@ Run C25 (`runs/c25_signoff.rst`) is the same make at commit `cbfdb39`,
 with the RTL, flow and constraints of C24 and one test more in the top
 bench, `page_phase`. The partition gave SIGNOFF PASS (28 checks) and
 `--release` PASS (29 checks, record 19 of 19), on a layout that is not
-C24's (setup +3.6 ps at SS, hold +6.8 ps at FF). At the top, 26 of
-sign-off's checks had passed (bench 29 of 29 items, mutants, gate-level
-simulation, slack) and DRC, faults and record were still running when
-this was written; the make's own checks come after them.
+C24's (setup +3.6 ps at SS, hold +6.8 ps at FF). The top gave SIGNOFF
+PASS (30 checks; setup +38.5 ps at SS, hold +6.9 ps at FF, clock-pin
+slew 51.0 ps, bench 29 of 29 items, mutants 29 of 30 and 19 of 20).
+The make's own checks and the top's `--release` on C25 were still
+running when this was written.
 The figures below are C24's unless a row names C25.
 
 C24 carries the receiver's follow rule. Each receiver follows the
@@ -161,7 +162,8 @@ names another run.
   placed design on (synthesis the same, 2,066.6 um2; routed cell area
   2,551.5 against 2,551.7 um2, setup +3.6 against +5.8 ps). Which
   stage first differed is not known: C24's stage checksums were not
-  kept. Before the repairs the
+  kept. C25's are in `runs/excerpts/stage_times_c25.txt` (made by
+  `scripts/stage_times.py`). Before the repairs the
   partition gave equal databases at every stage on
   runs P14, C3, C8, C9, C11, C12, C13, C14, C16 and C17, at 6 and 12
   threads. The top gave equal databases through the tree step on C9,
