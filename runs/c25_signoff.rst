@@ -107,6 +107,15 @@ Top (``build/signoff/ttb_top``):
   inverted clock, and 106, the lane side's clear request; the README's
   open items give both).
 
+Flat timing (``make flat-timing`` of the make, passed): core_clk 435.6
+ps insertion and 86.9 ps skew at SS over 16,928 registers (C24 459.2 and
+83.0 ps); lane clocks 221.5 ps and 48.7 ps at most; whole chip setup
++3.5 ps (SS, the partition's range compare above) and hold +6.8 ps (FF,
+the partition's calibration path above); boundary setup +11.7 ps (SS,
+``scan_in[30]`` into a partition's scan input; C24 +41.8 ps), hold +26.3
+ps into a partition and +16.4 ps from a partition's ``lut_read`` to a
+lookup SRAM's write enable (FF; C24 +18.9 ps to a bank SRAM).
+
 Survivor 91 of the partition's draw inverts ``first_word`` in the
 condition that clears the receiver's idle count (``gap_count``) at a
 header, so the count is cleared by each later word of the frame instead.
