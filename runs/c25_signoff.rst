@@ -21,7 +21,8 @@ The partition's sign-off passed at 01:33 and its ``--release`` ran from
 01:34 to 02:30. The top's flow started once the partition's views were
 written, while the partition's sign-off ran, and the top's sign-off
 started at 04:00 and passed at 05:06. The top's ``--release`` started at
-05:07. The make's own checks and the top's ``--release`` were still
+05:07. Of the make's own checks, flat timing passed and view agreement
+missed (below); the others and the top's ``--release`` were still
 running when this was written. The routed top is in
 ``runs/c25_top_routed.png`` and the stage checksums of both levels in
 ``runs/excerpts/stage_times_c25.txt``.
@@ -115,6 +116,14 @@ the partition's calibration path above); boundary setup +11.7 ps (SS,
 ``scan_in[30]`` into a partition's scan input; C24 +41.8 ps), hold +26.3
 ps into a partition and +16.4 ps from a partition's ``lut_read`` to a
 lookup SRAM's write enable (FF; C24 +18.9 ps to a bank SRAM).
+
+View agreement (``make view-agreement`` of the make) missed: the
+partition's fast view reads hold at ``u_pair6/bank_data[26]`` +9.01 ps
+against +4.99 ps in flat timing, 4.02 ps over it where the bar is 4.0
+ps, on one of 896 outputs. The other bars were met: fast hold from a
+partition +2.6 ps median (-0.9 to +4.0 ps), setup at SS -6.3 ps median
+(-12.8 to -1.8 ps), against the bar of +4.0 ps. The path at that pin was
+not read in this session.
 
 Survivor 91 of the partition's draw inverts ``first_word`` in the
 condition that clears the receiver's idle count (``gap_count``) at a

@@ -202,8 +202,10 @@ C25     both       make signoff at cbfdb39 in a    +3.6       0          +6.8 (F
                    SIGNOFF PASS and --release
                    PASS; top SIGNOFF PASS (setup
                    +38.5 ps, hold +6.9 ps)
-                   (own checks and top --release
-                   running at this writing)
+                   flat timing passes; view
+                   agreement misses by 0.02 ps
+                   (fast hold, one pin); rest
+                   running at this writing
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

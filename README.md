@@ -29,8 +29,9 @@ bench, `page_phase`. The partition gave SIGNOFF PASS (28 checks) and
 C24's (setup +3.6 ps at SS, hold +6.8 ps at FF). The top gave SIGNOFF
 PASS (30 checks; setup +38.5 ps at SS, hold +6.9 ps at FF, clock-pin
 slew 51.0 ps, bench 29 of 29 items, mutants 29 of 30 and 19 of 20).
-The make's own checks and the top's `--release` on C25 were still
-running when this was written.
+Of the make's own checks on C25, flat timing passed and view
+agreement missed by 0.02 ps (below); the rest and the top's `--release`
+were still running when this was written (`runs/c25_signoff.rst`).
 The figures below are C24's unless a row names C25.
 
 C24 carries the receiver's follow rule. Each receiver follows the
@@ -133,6 +134,12 @@ names another run.
   `runs/excerpts/drc_coverage_ttb_top.txt`,
   `runs/excerpts/drc_coverage_ttb_top_c13.txt`); those layouts are not
   C24's.
+- Own check `make view-agreement` missed on C25: the partition's fast
+  view reads hold at `u_pair6/bank_data[26]` 4.02 ps over flat timing
+  (+9.01 against +4.99 ps), over the 4.0 ps bar, on one pin of 896; all
+  other pins and the setup bar were within (setup at SS -12.8 to -1.8
+  ps). Flat timing, which judges the boundary, met hold there. The
+  cause on this pin was not read.
 - Own check `make view-agreement` passes on C24 (setup at SS within
   -3.2 to +2.5 ps of flat timing on all 896 partition outputs), where
   C23 missed by 4.2 to 8.5 ps on `lut_read` of five partitions. The
