@@ -21,9 +21,13 @@ The partition's sign-off passed at 01:33 and its ``--release`` ran from
 01:34 to 02:30. The top's flow started once the partition's views were
 written, while the partition's sign-off ran, and the top's sign-off
 started at 04:00 and passed at 05:06. The top's ``--release`` started at
-05:07. Of the make's own checks, flat timing passed and view agreement
-missed (below); the others and the top's ``--release`` were still
-running when this was written. The routed top is in
+05:07. Of the make's own checks, flat timing, Gray buses (32 of 32 at SS and
+FF) and targets (partition 2.04:1 and 59.8% utilization, SLVT 0% of
+15,303 cells; top 2.50:1, SLVT 6.1% of 28,818 cells) passed, and view
+agreement missed (below). The top's scan check, top LVS, the four-state
+run, the model check and the gated-clock check, and the top's
+``--release`` (mutants passed at 06:25), had not finished at 06:36, when
+this was written; their results are not recorded here. The routed top is in
 ``runs/c25_top_routed.png`` and the stage checksums of both levels in
 ``runs/excerpts/stage_times_c25.txt``.
 

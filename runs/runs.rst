@@ -204,8 +204,9 @@ C25     both       make signoff at cbfdb39 in a    +3.6       0          +6.8 (F
                    +38.5 ps, hold +6.9 ps)
                    flat timing passes; view
                    agreement misses by 0.02 ps
-                   (fast hold, one pin); rest
-                   running at this writing
+                   (fast hold, one pin); gray
+                   buses, targets pass; rest
+                   not finished at this writing
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

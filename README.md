@@ -29,9 +29,11 @@ bench, `page_phase`. The partition gave SIGNOFF PASS (28 checks) and
 C24's (setup +3.6 ps at SS, hold +6.8 ps at FF). The top gave SIGNOFF
 PASS (30 checks; setup +38.5 ps at SS, hold +6.9 ps at FF, clock-pin
 slew 51.0 ps, bench 29 of 29 items, mutants 29 of 30 and 19 of 20).
-Of the make's own checks on C25, flat timing passed and view
-agreement missed by 0.02 ps (below); the rest and the top's `--release`
-were still running when this was written (`runs/c25_signoff.rst`).
+Of the make's own checks on C25, flat timing, Gray buses and targets
+passed (partition 59.8% utilization) and view agreement missed by
+0.02 ps (below); top scan, top LVS, four-state, model check and gated
+clocks, and the top's `--release`, had not finished when this was
+written (`runs/c25_signoff.rst`).
 The figures below are C24's unless a row names C25.
 
 C24 carries the receiver's follow rule. Each receiver follows the
