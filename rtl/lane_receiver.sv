@@ -45,6 +45,7 @@ module lane_receiver
     logic [11:0]              header_number;
     logic                     follows;
     logic                     in_sequence;
+    logic                     number_checked;
     logic                     gap_crossing;
     logic [11:0]              follow_next;
 
@@ -125,22 +126,26 @@ module lane_receiver
     // Ten idle lane cycles between crossings stand for one crossing not
     // sent. A header is in sequence when its number is the one expected
     // next, or follows that of the header before it (one more, and one more
-    // for each crossing not sent between them); an in-sequence header sets
-    // the number expected next. One damaged number neither matches the
-    // sequence nor is followed by the next header, so it never sets it, and
-    // the CRC check plays no part.
-    assign header_number = input_word[55:44];
-    assign follows       = follow_known && (header_number == follow_number);
-    assign in_sequence   = follows || (sequence_known && (header_number == next_number));
-    assign gap_crossing  = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
-    assign follow_next   = header_number + 12'd1;
+    // for each crossing not sent between them). An in-sequence header sets
+    // the number expected next, and so does a crossing with a framing byte
+    // that passes the CRC check, from its header's number (follow_number
+    // holds that number plus one from the header to the CRC word). A damaged
+    // number fails the CRC check and is followed by no header, so it never
+    // sets the number expected, and the header after it is judged by the
+    // number set before it.
+    assign header_number  = input_word[55:44];
+    assign follows        = follow_known && (header_number == follow_number);
+    assign in_sequence    = follows || (sequence_known && (header_number == next_number));
+    assign number_checked = input_valid && last_word && follow_known && !crc_mismatch;
+    assign gap_crossing   = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
+    assign follow_next    = header_number + 12'd1;
 
     always_ff @(posedge clk) begin
         if (rst || (state == HUNT)) begin
             sequence_known <= 1'b0;
             gap_count      <= 4'd0;
         end else begin
-            if (input_valid && first_word && in_sequence)
+            if ((input_valid && first_word && in_sequence) || number_checked)
                 sequence_known <= 1'b1;
             if (input_valid && first_word)
                 gap_count <= 4'd0;
@@ -153,10 +158,12 @@ module lane_receiver
         else if (input_valid && first_word)
             follow_known <= header_good;
 
-        if ((input_valid && first_word) || gap_crossing) begin
+        if ((input_valid && first_word) || gap_crossing)
             follow_number <= (input_valid && first_word) ? follow_next : follow_number + 12'd1;
-            next_number   <= (input_valid && first_word && in_sequence) ? follow_next : next_number + 12'd1;
-        end
+
+        if ((input_valid && first_word) || gap_crossing || number_checked)
+            next_number <= number_checked ? follow_number
+                         : (input_valid && first_word && in_sequence) ? follow_next : next_number + 12'd1;
     end
 
     // Write stage

@@ -328,6 +328,9 @@ module pair_tb;
     // cycle in which the write was at the pins, and the settings before and
     // after it
     int             split_cycle    [int];
+
+    // Slots whose EM lock bit is planned other than set: 0 clear, 2 either
+    int             em_lock_plan   [int];
     pair_settings_t split_before   [int];
     pair_settings_t split_after    [int];
 
@@ -356,6 +359,12 @@ module pair_tb;
         return later;
     endfunction
 
+    function automatic bit lock_allowed(int slot, int em_lock);
+        if (!em_lock_plan.exists(slot))
+            return em_lock == 1;
+        return em_lock_plan[slot] == 2 || em_lock_plan[slot] == em_lock;
+    endfunction
+
     function automatic void check_result(pair_release entry);
         logic [10:0]  masks [2];
         logic [1:0]   late;
@@ -375,7 +384,10 @@ module pair_tb;
             return;
         end
 
-        for (int em = 10; em >= 0 && !found; em--) begin
+        for (int em_lock = 1; em_lock >= 0 && !found; em_lock--) begin
+          if (!lock_allowed(entry.record.slot, em_lock))
+              continue;
+          for (int em = 10; em >= 0 && !found; em--) begin
             if (!masks[0][em])
                 continue;
             for (int had = 10; had >= 0 && !found; had--) begin
@@ -383,7 +395,7 @@ module pair_tb;
                     continue;
                 late            = {had < 10, em < 10};
                 crc             = {had == 10 && lane_bad_crc(1, entry.crossing), em == 10 && lane_bad_crc(0, entry.crossing)};
-                expected_status = status_word(crc, late, 2'b11, entry.overflow);
+                expected_status = status_word(crc, late, {1'b1, 1'(em_lock)}, entry.overflow);
                 expected_words  = expected_bank(entry, em, had, page);
                 if (entry.words === expected_words && entry.status === expected_status) begin
                     found = 1'b1;
@@ -395,6 +407,7 @@ module pair_tb;
                     end
                 end
             end
+          end
         end
         results_checked++;
         if (!found) begin
@@ -408,7 +421,7 @@ module pair_tb;
             end
             late            = {had < 10, em < 10};
             crc             = {had == 10 && lane_bad_crc(1, entry.crossing), em == 10 && lane_bad_crc(0, entry.crossing)};
-            expected_status = status_word(crc, late, 2'b11, entry.overflow);
+            expected_status = status_word(crc, late, {1'b1, 1'(lock_allowed(entry.record.slot, 1))}, entry.overflow);
             expected_words  = expected_bank(entry, em, had, page);
             fail($sformatf("slot %0d crossing %0d matches no allowed case; nearest: progress em %0d had %0d",
                            entry.record.slot, entry.crossing, em, had));
@@ -765,6 +778,75 @@ module pair_tb;
                            crc_count[1], last_slot - 1));
     endtask
 
+    // A damaged number in the second header after hunting. The EM lane is
+    // held in reset for 30 ns (12 lane cycles) from lane word 2 of crossing
+    // 70, hunts, finds the header of 72, and the header of 73 reads 105 (bit
+    // 5 flipped). The header of 74, the third good one, locks the lane and
+    // is the first written: it is the header after a damaged one, so it is
+    // in sequence and on time (specification 3.3 and 4.4).
+    task automatic run_damaged_after_hunt();
+        int  reset_slot = 6;
+        int  last_slot  = 24;
+        real reset_fall;
+
+        for (int word = 0; word < 256; word++) begin
+            lookup[0][word]         = {$urandom(), $urandom(), $urandom(), $urandom()};
+            lookup_written[0][word] = 1'b1;
+        end
+
+        // Slot s carries crossing 64 + s, so slot 6 is crossing 70
+        number_origin = 64;
+        damage_number(0, reset_slot + 3, 5);
+
+        // The crossing cut by the reset may show any progress, and the EM
+        // lock bit is open in it and clear until the lane locks again
+        allow_progress(0, reset_slot, PROGRESS_ANY);
+        em_lock_plan[reset_slot] = 2;
+        for (int slot = reset_slot + 1; slot <= reset_slot + 3; slot++)
+            em_lock_plan[slot] = 0;
+
+        start_steady(last_slot);
+
+        // Reset falls half a lane cycle before the edge of word 2
+        reset_fall = header_time(0, reset_slot) + 1.5 * slot_spacing(0, reset_slot) * period;
+        #(reset_fall - $realtime);
+        lane_rst_n[0] = 1'b0;
+        #(30.0);
+        lane_rst_n[0] = 1'b1;
+        finish_steady(last_slot);
+        if (!slot_written(0, reset_slot + 4) || slot_written(0, reset_slot + 3) || slot_written(0, reset_slot + 2))
+            fail("bench: the EM lane did not lock at the header of crossing 74");
+    endtask
+
+    // A damaged number in the second header after a jump. Both lanes send
+    // nothing for crossings 72 and 73, then number their crossings 1000
+    // ahead, and release_crossing follows. Both lanes are late at 1074, the
+    // first header after the jump; the EM header of 1075 reads 1043 (bit 5
+    // flipped), and the EM lane is on time again from 1076.
+    task automatic run_damaged_after_jump();
+        int last_slot = 24;
+
+        for (int word = 0; word < 256; word++) begin
+            lookup[0][word]         = {$urandom(), $urandom(), $urandom(), $urandom()};
+            lookup_written[0][word] = 1'b1;
+        end
+
+        number_origin = 64;
+        for (int lane = 0; lane < 2; lane++) begin
+            slot_mode[lane_slot_key(lane, 8)] = SLOT_IDLE;
+            slot_mode[lane_slot_key(lane, 9)] = SLOT_IDLE;
+            allow_progress(lane, 10, PROGRESS_LATE);
+        end
+        renumber_slot.push_back(10);
+        renumber_value.push_back(1074);
+        damage_number(0, 11, 5);
+        if (slot_number(10) != 12'd1074 || (slot_number(11) ^ 12'h020) != 12'd1043)
+            fail("bench: numbering of the jump");
+
+        start_steady(last_slot);
+        finish_steady(last_slot);
+    endtask
+
     task automatic wait_for(longint edge_number);
         while (cycle < edge_number)
             @(negedge core_clk);
@@ -804,6 +886,8 @@ module pair_tb;
             "header_error":       run_header_error();
             "sequence_break":     run_sequence_break();
             "crc_every_crossing": run_crc_every_crossing();
+            "damaged_after_hunt": run_damaged_after_hunt();
+            "damaged_after_jump": run_damaged_after_jump();
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
 
