@@ -167,16 +167,23 @@ The receiver also follows the crossing numbers. Ten idle lane cycles between
 two crossings stand for a crossing not sent. A header is in sequence when its
 number is the one expected next, or when it follows the number of the header
 before it: one more, and one more for every crossing not sent between the
-two (a bad header gives no number to follow). A header in sequence sets the number expected next to one more than its
-own; every other header position, and every crossing not sent, adds one to
-it. No number is expected after the receiver leaves hunting until a header is
-in sequence, so the header found by hunting is out of sequence. A header out
-of sequence has the CRC-error tag on its entry in the buffer. One damaged
-number is neither the number expected nor followed by the next header's, so
-it never sets the sequence, and the header after it is in sequence. A lane
-whose numbers jump has its first header after the jump out of sequence and
-the next one in sequence. The CRC check plays no part in the sequence, so a
-lane whose CRC check fails in every crossing stays in sequence.
+two (a bad header gives no number to follow). The number expected next is
+set to one more than a header's own number by a header in sequence, and by a
+crossing with the framing byte whose CRC check passes, at its CRC word; every
+other header position, and every crossing not sent, adds one to it. The
+receiver leaves hunting with no number expected, so the header found by
+hunting is out of sequence. A header out of sequence has the CRC-error tag on
+its entry in the buffer. A damaged number fails its crossing's CRC check, is
+not the number expected, and is followed by no header, so it never sets the
+number expected; the header after it is judged by the number set before it,
+by the header before the damaged one or by that header's CRC check, and is in
+sequence. So after hunting, after a jump of the numbers and in steady
+traffic, one damaged number costs only its own crossing. A lane whose numbers
+jump has its first header after the jump out of sequence and the next one in
+sequence. A lane whose CRC check fails in every crossing stays in sequence by
+following its headers' numbers; on such a lane, a damaged number in the second
+header after hunting or after a jump leaves nothing to judge the third by,
+and that header is out of sequence too.
 
 A word sampled at the lane pins is written to the buffer two lane cycles
 later, and becomes visible at the buffer head two or three core cycles after
@@ -965,6 +972,12 @@ c2d88c6    ``lane_receiver.sv``: the sequence  the equality form synthesized 19 
                                                in synthesis of 16 equivalent forms
                                                (2,066.6 to 2,222.2 um2, against
                                                2,067.4 um2 before the change)
+923ab82    ``lane_receiver.sv``: a crossing    a damaged number in the second header
+           whose CRC check passes sets the     after hunting or after a jump left the
+           number expected next again, beside  third header out of sequence, so it was
+           the follow rule of ``5187775``      late as well (partition bench, tests
+                                               ``damaged_after_hunt`` and
+                                               ``damaged_after_jump``)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
