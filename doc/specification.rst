@@ -978,6 +978,11 @@ c2d88c6    ``lane_receiver.sv``: the sequence  the equality form synthesized 19 
            the follow rule of ``5187775``      late as well (partition bench, tests
                                                ``damaged_after_hunt`` and
                                                ``damaged_after_jump``)
+f95d6d9    ``lane_receiver.sv``: the form of   the first form synthesized 2,197.8 um2;
+           ``923ab82`` that synthesized        this one is the smallest in synthesis
+           smallest                            of 92 equivalent forms (2,076.5 to
+                                               2,258.7 um2, against 2,066.6 um2
+                                               before ``923ab82``)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
