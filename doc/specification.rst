@@ -981,7 +981,7 @@ c2d88c6    ``lane_receiver.sv``: the sequence  the equality form synthesized 19 
 f95d6d9    ``lane_receiver.sv``: the form of   the first form synthesized 2,197.8 um2;
            ``923ab82`` that synthesized        this one is the smallest in synthesis
            smallest                            of 92 equivalent forms (2,076.5 to
-                                               2,258.7 um2, against 2,066.6 um2
+                                               2,268.9 um2, against 2,066.6 um2
                                                before ``923ab82``)
 =========  ==================================  ==========================================
 
