@@ -87,12 +87,16 @@ PAIR_VIEW_RUN   = $(ORFS_PAIR) VIEWS_DIR=$(PAIR_VIEWS) \
                   RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl run
 
 # Slew (ps) that the top's tree gives the partition's clock pins, by corner,
-# for the views. Medians over the eight partitions of run C2's routed top
-# (core_clk 101 to 121, 75 to 91 and 61 to 77 ps; run V1).
+# for the views. The slow and typical values are medians over the eight
+# partitions of run C2's routed top (core_clk 101 to 121 and 75 to 91 ps;
+# run V1). The fast view's clock-to-output arcs are tables of load only, so
+# a copy whose pin sees a faster edge launches earlier than the view says,
+# and the view then reads hold from a partition high. Its core_clk slew is
+# therefore the low end of what the top gives (35.9 to 66.9 ps on C25).
 #                                   port          ps
 PAIR_CLOCK_SLEWS_slow    := core_clk     110 lane_em_clk  14 lane_had_clk 14
 PAIR_CLOCK_SLEWS_typical := core_clk      80 lane_em_clk  10 lane_had_clk 10
-PAIR_CLOCK_SLEWS_fast    := core_clk      65 lane_em_clk   8 lane_had_clk  8
+PAIR_CLOCK_SLEWS_fast    := core_clk      35 lane_em_clk   8 lane_had_clk  8
 
 # The fast view is the hold corner's: its clock-to-output arcs come from a
 # second session that times the early path (VIEWS_ARCS = early in
