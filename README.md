@@ -36,25 +36,26 @@ clocks, and the top's `--release`, had not finished when this was
 written (`runs/c25_signoff.rst`).
 The figures below are C24's unless a row names C25.
 
-C24 carries the receiver's follow rule. Each receiver follows the
-crossing numbers of its lane: a header is in sequence when its number is
-the one expected next, or when it follows the number of the header
+Each receiver follows the crossing numbers of its lane (sections 3.3
+and 4.4 of the specification). A header is in sequence when its number
+is the one expected next, or when it follows the number of the header
 before it (one more, and one more for each crossing not sent between
-them, counted as ten idle lane cycles). A header out of sequence is
-tagged, and a late lane keeps only an untagged newer header for its own
-release (sections 3.3 and 4.4 of the specification). The CRC check
-plays no part in the sequence, so a lane whose CRC check fails in every
-crossing is on time from the header after the first release and has
-its CRC error reported and counted in every crossing (section 3.2). A
-damaged number is still dropped with its crossing, after a pause, a lane
-reset or a stop of the grid, and a header lost on an early lane costs
-only its own crossing. The partition bench's `crc_every_crossing` and
-the top bench's `crc_every_crossing` test the persistent CRC error, and
-each fails on the RTL of C23; `sequence_break`, `lane_reset`, `handoff`
-and `workload` keep testing the damaged-number cases. Release 1.1 (tag
-`v1.1`, run C17) and release 1.0 (tag `v1.0`, run C14) hold the RTL
-before these repairs (`doc/release_notes.rst`). The open items are
-listed below.
+them, counted as ten idle lane cycles). A header in sequence sets the
+number expected next, and so does a crossing whose CRC check passes. A
+header out of sequence is tagged, and a late lane keeps only an untagged
+newer header for its own release. A damaged number fails the CRC check
+and sets nothing, so it costs only its own crossing, in steady traffic
+and after hunting, a jump of the numbers, a pause, a lane reset or a
+stop of the grid. A lane whose CRC check fails in every crossing keeps
+its sequence by the follow rule and has its CRC error reported and
+counted in every crossing (section 3.2). The partition bench's
+`damaged_after_hunt` and `damaged_after_jump` test a damaged number in
+the second header after hunting and after a jump, and each fails on the
+RTL of C25; `crc_every_crossing` (both benches), `header_error`,
+`sequence_break`, `lane_reset`, `handoff` and `workload` test the other
+cases. Release 1.1 (tag `v1.1`, run C17) and release 1.0 (tag `v1.0`,
+run C14) hold the RTL before these repairs (`doc/release_notes.rst`).
+The open items are listed below.
 
 ## Targets and results
 
@@ -238,6 +239,12 @@ names another run.
   and a page that took effect one release early would pass at the top's
   ports. No bench checks that timing; the partition bench uses page 0
   only.
+- On a lane whose CRC check fails in every crossing, a damaged number in
+  the second header after hunting or after a jump still costs the next
+  crossing: that lane sets its sequence only by following, and the third
+  header has neither a number expected nor a good number to follow
+  (section 3.3 of the specification). Taking that case too would need a
+  second follow number a lane; no test covers it.
 - Bits 2, 5, 6 and 7 of the partition status word (lock at the release
   and buffer overflow) reach no top port. Section 4.9 of the
   specification gives the reason: the user reads lock and overflow in
@@ -276,10 +283,14 @@ header only when its crossing number is in sequence at the receiver
 (commits `e98b7ef`, then `18fa718`, with the forms of the receiver's
 logic of `4860c44` and `c2d88c6`); and a header is also in sequence when
 it follows the number of the header before it, so that a lane whose CRC
-check fails in every crossing keeps its sequence (commit `5187775`). The
-design changes went through new runs of the flow, C19, C23 and C24
-(`runs/c19_signoff.rst`, `runs/c21_signoff.rst`, `runs/c24_signoff.rst`),
-not ECOs, so no ECO script or patch belongs to them. The partition die
+check fails in every crossing keeps its sequence (commit `5187775`); and
+a crossing whose CRC check passes sets the number expected next again,
+beside the follow rule, so that a damaged number after hunting or a jump
+costs only its own crossing (commits `923ab82` and `f95d6d9`). The
+design changes went through new runs of the flow, C19, C23, C24 and C26
+(`runs/c19_signoff.rst`, `runs/c21_signoff.rst`, `runs/c24_signoff.rst`,
+`runs/c26_signoff.rst`), not ECOs, so no ECO script or patch belongs to
+them. The partition die
 is 96.768 x 47.520 um (4,598 um2) and the top die 494.100 x 197.640 um
 (97,654 um2), as derived in section 9 of the specification, within the
 die-area goals of 4,600 and 97,700 um2 in the locked limits.
