@@ -349,8 +349,11 @@ views see an ideal edge.
 
 The partition's views, which the top is built and signed off on, are
 written the same way, and their clock pins see the slew that the top's
-tree gives them: 110, 80 and 65 ps on ``core_clk`` and 14, 10 and 8 ps on
-the lane clocks at SS, TT and FF. A Liberty model holds one
+tree gives them: 110, 80 and 35 ps on ``core_clk`` and 14, 10 and 8 ps on
+the lane clocks at SS, TT and FF. The fast view takes the low end of the
+top's ``core_clk`` slews (35.9 to 66.9 ps over the eight copies on run
+C25), since its clock-to-output arcs do not follow the clock slew and a
+copy with a faster edge launches earlier. A Liberty model holds one
 clock-to-output arc an output, which the level above uses for setup and
 hold alike. The slow and typical views take it from the late path. The
 fast view, the hold corner's, takes it from the early path: a second
