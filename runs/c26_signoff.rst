@@ -124,3 +124,30 @@ route at 08:27, the clone moved to ``d07988b`` (only the Makefile
 changed), and the make started again. The partition's stages up to
 global route were kept, since their inputs' checksum was unchanged, and
 detailed routing began again.
+
+5 Results
+=========
+
+Partition (``build/signoff/ttb_pair``, and ``ttb_pair_release`` for the
+``--release`` run, which ran by hand on the make's results from 09:44 to
+10:37 with 4 jobs):
+
+- SIGNOFF PASS at 09:43, 28 checks, faults 7 of 7; scan shift of the
+  make passed. ``--release`` SIGNOFF PASS, 29 checks, record 19 of 19.
+- 14,114 cells after synthesis (2,076.5 um2), 15,328 placed, 2,558.4 um2
+  of cells routed (C25 2,551.5), 59.96% of the core's 4,291.4 um2, 71,167
+  um of wire (C25 69,869), 0 router violations.
+- Setup +25.2 ps at SS func (``deskew.ring_half`` to a ring's
+  ``range_gain``, C25's path at +3.6 ps), +358.5 ps shift; hold +7.9 ps
+  at FF (``release_crossing[7]`` to ``deskew.crossing[7]``; C25 +6.8 ps).
+- IR drop 0.31% VDD, 0.31% VSS; DRC on sign-off's windows with stock
+  markers only (12,757 lines of markers), none judged; LVS 7 of 7;
+  equivalence 3,220 of 3,220 registers.
+- Bench 14 of 14 items (the top bench's nine tests through the top),
+  coverage 100% lines (429) and branches (205), with the partition
+  bench's seven tests; mutants 29 of 30 and 19 of 20, one more proved
+  equivalent in each (survivors 10, an entry clock gate's inverted clock,
+  and 91, the idle count's clear, as on C25). At the release, where only
+  the top's bench counts, 28 of 30 and 18 of 20 (survivors 10, 19, 90
+  and 91; 19 holds a lane's overflow flag at 0, which reaches no top
+  port).
