@@ -151,3 +151,38 @@ Partition (``build/signoff/ttb_pair``, and ``ttb_pair_release`` for the
   the top's bench counts, 28 of 30 and 18 of 20 (survivors 10, 19, 90
   and 91; 19 holds a lane's overflow flag at 0, which reaches no top
   port).
+
+Top (``build/signoff/ttb_top``): SIGNOFF FAIL, 29 checks passed and
+``slack`` failed. Hold at FF misses by 3.5 ps at one of 15,389 endpoints,
+``u_corner_turn.read_addr[45]`` to ``g_pair[6].u_bank.u_bank/raddr_in[3]``
+(a bank SRAM's read address; the SRAM's hold time is 50 ps), in func and
+shift mode. The post-route ECO read that pin at 8 ps or more before it
+routed every net again, so it placed no buffer there. The rest: 20,196
+cells after synthesis, 29,195 placed, 4,373.4 um2 of cells, 585,585 um of
+wire, 0 router violations, 163.0 mW, DRC with stock markers only (80,892)
+and no violation; bench 29 of 29 items, coverage 99.76% lines and 99.24%
+branches, mutants 29 of 30 and 17 of 20 (survivors 12, 91, 100 and 106;
+91 and 100 disable the follow rule in ``u_pair2``, which no top test
+reaches, see the README).
+
+Own checks, each run by hand with the make's target on the make's build
+from 12:05 while the top's sign-off ran: top scan shift (35 chains, 5,633
+scan flops), top LVS, four-state, model check, gated clocks, Gray buses
+and targets pass; flat timing misses whole-chip hold at FF at the same
+endpoint (-3.5 ps; lane clocks 221.5 to 223.7 ps and 48.7 to 49.7 ps,
+core_clk 448.7 ps and 86.5 ps at SS); view agreement misses slow setup at
+``u_pair1``'s ``lut_read`` and ``bank_addr[2..4]`` (4.1 to 5.8 ps over flat,
+517 ps or more of slack), while fast hold from a partition now reads 1.1
+to 5.5 ps under flat on every output. The make's own sequence of these
+checks had not finished when this was written.
+
+6 Not done
+==========
+
+No ECO round has run on the routed top for the hold miss, so the design
+is not signed off. The top's ``--release`` was not run. The hand-off
+views were not written. ``runs/signoff.csv`` was not renewed from C26.
+After the run, the top bench's ``crc_every_crossing`` was extended to
+fail the CRC check on every lane (``tb/ttb_tb.sv``); it passes on the RTL
+(seeds 1 and 2) and fails with 405 errors with the follow rule disabled
+(``follow_known`` held at 0), but it was not part of C26's sign-off.

@@ -1629,8 +1629,9 @@ module ttb_tb;
         random_leads(10.0, 20.0);
         keep_voter_ready(17.0);
         number_origin = 1 + 8 * $urandom_range(20, 200);
-        for (int slot = -3; slot <= LAST_SLOT + 2; slot++)
-            slot_mode[lane_slot_key(BAD_LANE, slot)] = SLOT_BAD_CRC;
+        for (int lane = 0; lane < LANES; lane++)
+            for (int slot = -3; slot <= LAST_SLOT + 2; slot++)
+                slot_mode[lane_slot_key(lane, slot)] = SLOT_BAD_CRC;
         reset_window(BAD_LANE, 21, 27, RESET_LEADS[BAD_LANE]);
 
         start_traffic(LAST_SLOT);
@@ -1639,9 +1640,10 @@ module ttb_tb;
         stop_traffic();
         check_reset_outcomes();
         check_all_counters();
-        if (crc_count[BAD_LANE] < LAST_SLOT - 6)
-            fail($sformatf("lane %0d: %0d crossings with a CRC error on time, expected %0d or more",
-                           BAD_LANE, crc_count[BAD_LANE], LAST_SLOT - 6));
+        for (int lane = 0; lane < LANES; lane++)
+            if (crc_count[lane] < LAST_SLOT - 6)
+                fail($sformatf("lane %0d: %0d crossings with a CRC error on time, expected %0d or more",
+                               lane, crc_count[lane], LAST_SLOT - 6));
     endtask
 
     // ========================================================================

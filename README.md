@@ -7,34 +7,35 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing and its ECO, run C24](runs/c24_top_routed.png)
+![Top after routing and its ECO, run C26](runs/c26_top_routed.png)
 
-The run of record is C24 (`runs/c24_signoff.rst`): `make -j2 signoff
-SIGNOFF_FLAGS=--record` at commit `2bce23e`, in a new clone with an
-empty build folder, which built both levels from synthesis. Both levels
-gave SIGNOFF PASS (partition 28 checks, top 30 checks), and `signoff run
---release` passed at the partition (29 checks, record 19 of 19).
-`signoff run --release` on C24 passed at the top as well (31 checks,
-record 19 of 19). **Both levels pass sign-off on C24.**
-All nine own checks of the make pass (flat timing, partition view
-agreement, Gray buses, targets, scan shift of both levels, top LVS,
-four-state reset, model check, gated clocks).
-The hand-off views were not written again for C24; `make -j3 handoff`
-last ran on C20's layout.
+**The design as it stands is not signed off.** Run C26
+(`runs/c26_signoff.rst`) built both levels from synthesis with the
+receiver's sequence mend of `f95d6d9`: `make -j2 signoff
+SIGNOFF_FLAGS=--record` in a new clone of `028baa1` with an empty build
+folder, moved to `d07988b` (the partition's fast view written at 35 ps
+of clock slew) before the partition's views were written. The partition
+gave SIGNOFF PASS (28 checks) and `signoff run --release` PASS (29
+checks, record 19 of 19). The top gave SIGNOFF FAIL on one check: hold
+at FF misses by 3.5 ps at one of 15,389 endpoints (a bank SRAM's read
+address, `g_pair[6].u_bank.u_bank/raddr_in[3]`), in func and shift
+mode. That miss stands in `signoff/pending`; an ECO round on the routed
+top has not run. The top's other 29 checks passed (bench 29 of 29
+items, coverage 99.76% lines and 99.24% branches, mutants 29 of 30 and
+17 of 20, IR, DRC, LVS, gate-level simulation, faults 6 of 6). Of the
+make's own checks, run by hand with the make's targets on its build
+while the top's sign-off ran, seven pass (Gray buses, targets with the
+partition at 59.96% utilization, scan shift of both levels, top LVS,
+four-state reset, model check, gated clocks) and two miss: flat timing
+(the same hold endpoint, -3.5 ps) and view agreement (slow setup at
+four outputs of `u_pair1`, up to 1.8 ps over the bar). All three misses
+are listed in `signoff/pending`. The top's table rows below are still
+C24's unless they name C26.
 
-Run C25 (`runs/c25_signoff.rst`) is the same make at commit `cbfdb39`,
-with the RTL, flow and constraints of C24 and one test more in the top
-bench, `page_phase`. The partition gave SIGNOFF PASS (28 checks) and
-`--release` PASS (29 checks, record 19 of 19), on a layout that is not
-C24's (setup +3.6 ps at SS, hold +6.8 ps at FF). The top gave SIGNOFF
-PASS (30 checks; setup +38.5 ps at SS, hold +6.9 ps at FF, clock-pin
-slew 51.0 ps, bench 29 of 29 items, mutants 29 of 30 and 19 of 20).
-Of the make's own checks on C25, flat timing, Gray buses and targets
-passed (partition 59.8% utilization) and view agreement missed by
-0.02 ps (below); top scan, top LVS, four-state, model check and gated
-clocks, and the top's `--release`, had not finished when this was
-written (`runs/c25_signoff.rst`).
-The figures below are C24's unless a row names C25.
+C24 (`runs/c24_signoff.rst`, `2bce23e`) is the last run on which both
+levels passed sign-off, with `--release` and all nine own checks, on the
+RTL before the mend. The figures below are C26's unless a row names
+another run.
 
 Each receiver follows the crossing numbers of its lane (sections 3.3
 and 4.4 of the specification). A header is in sequence when its number
@@ -71,20 +72,20 @@ names another run.
 | Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C24 |
 | Bench, coverage | every run, 90% lines and branches | 28 of 28 items, 99.76% lines, 99.23% branches | top sign-off of C24 |
 | Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 (survivors 12 and 106) | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 20 of 20 with the partition bench (survivor 10); at a release, where only the top's bench counts, 28 of 30 and 19 of 20 (survivors 10, 18 and 90) | partition sign-off of C24 and its `--release` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C24; `signoff run signoff/ttb_pair.toml --release` on C24 |
-| Partition cells | 23,000 planned | 14,053 (synthesis), 15,304 (routed) | run C24 |
-| Partition setup, SS | 0 or more | +5.8 ps func (a ring's range compare), +377.2 ps shift | partition sign-off of C24 |
-| Partition hold, FF | 0 or more | +6.5 ps (between two registers of a tower's calibration, at the scan input) | same run |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 19 of 20 with the partition bench, one more proved equivalent in each (survivors 10 and 91); at a release, where only the top's bench counts, 28 of 30 and 18 of 20 (survivors 10, 19, 90 and 91) | partition sign-off of C26 and its `--release` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C26; `signoff run signoff/ttb_pair.toml --release` on C26 |
+| Partition cells | 23,000 planned | 14,114 (synthesis), 15,328 (placed and routed) | run C26 |
+| Partition setup, SS | 0 or more | +25.2 ps func (a ring's range compare), +358.5 ps shift | partition sign-off of C26 |
+| Partition hold, FF | 0 or more | +7.9 ps (`release_crossing[7]` to the deskew's crossing register) | same run |
 | Lane clock insertion and skew | 350 ps, 80 ps | 222.4 ps, 49.4 ps (SS, all 16 lanes) | `make flat-timing` on C24 |
 | Gray bus delay and spread | 700 ps, 150 ps | 125.4 ps, 53.7 ps (SS); 64.7 ps, 28.5 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C24 |
-| Partition static IR drop | 1.0% | 0.41% VDD, 0.34% VSS | partition sign-off of C24 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's 36 of the 50 windows of this layout, stock markers only | partition sign-off of C24 |
-| Partition utilization | 58% within 2 points | 59.8% routed (C21: 60.5%, missed) | `make targets` on C24 |
+| Partition static IR drop | 1.0% | 0.31% VDD, 0.31% VSS | partition sign-off of C26 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's own windows of this layout, 12,757 stock markers in 13 rules and no violation | partition sign-off of C26 |
+| Partition utilization | 58% within 2 points | 59.96% routed (2,558.4 um2 of cells in 4,291.4 um2; C21: 60.5%, missed) | partition sign-off of C26 |
 | SLVT share | 28% of cells or less | 0% (partition, 15,304 cells), 6.0% (top, 29,474 cells) | `make targets` on C24 |
 | Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C24 |
 | Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C24 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` and `make top-scan-check` on C24 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` of the make and `make top-scan-check` by hand, on C26 |
 | core_clk insertion and skew, whole chip | 590 ps, 100 ps | 459.2 ps, 83.0 ps (SS) | `make flat-timing` on C24 |
 | Boundary paths, flat | 0 or more | +41.8 ps setup (SS, `scan_in[30]` to a partition's scan input), +18.9 ps hold (FF, partition to a bank SRAM's data pin), +27.4 ps hold into a partition | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +5.6 ps setup (SS, a partition's range compare), +6.5 ps hold (FF, between two registers of a partition's tower calibration), func and shift | same run |
@@ -239,6 +240,16 @@ names another run.
   and a page that took effect one release early would pass at the top's
   ports. No bench checks that timing; the partition bench uses page 0
   only.
+- C26's top draw left two survivors in the receiver's follow rule,
+  91 (`(header_number ^ follow_number) == 12'd0` stuck at 0 in
+  `u_pair2.had_receiver`) and 100 (`u_pair2.em_receiver.follow_known`
+  stuck at 0). Since the mend, the follow rule decides a header only
+  after a crossing whose header was out of sequence and whose CRC check
+  failed, and the top bench's `crc_every_crossing` fails the CRC check
+  on one lane only (`had4`, in `u_pair4`), so no top test reaches the
+  follow rule of `u_pair2`. The partition bench's `crc_every_crossing`
+  reaches it on the partition's own draw. A top test with the CRC check
+  failing on every lane has not been written.
 - On a lane whose CRC check fails in every crossing, a damaged number in
   the second header after hunting or after a jump still costs the next
   crossing: that lane sets its sequence only by following, and the third
