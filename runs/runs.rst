@@ -207,6 +207,14 @@ C25     both       make signoff at cbfdb39 in a    +3.6       0          +6.8 (F
                    (fast hold, one pin); gray
                    buses, targets pass; rest
                    not finished at this writing
+C26     both       make signoff at 028baa1, moved  +25.2      0          -3.5 (FF)    0            0 router   2,558 um2     ``c26_signoff.rst``
+                   to d07988b (receiver's mend,    (pair)                (top)                                 partition
+                   fast view at 35 ps); partition                                                              cells
+                   SIGNOFF PASS and --release
+                   PASS; top SIGNOFF FAIL (hold
+                   -3.5 ps at one SRAM pin); flat
+                   timing and view agreement
+                   miss; seven own checks pass
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

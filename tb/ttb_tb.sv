@@ -1615,12 +1615,12 @@ module ttb_tb;
             end
     endtask
 
-    // Lane had4 sends every crossing with one bit of its CRC word inverted
-    // (specification 3.2), from the first one after its reset and again
-    // after a lane reset in traffic. The lane is on time at every release
-    // but the first one and the one after its relock; each of its frames
-    // has header bit 16 and trailer bit 9 set, and had_crc_errors of
-    // partition 4 counts every such crossing.
+    // Every lane sends every crossing with one bit of its CRC word inverted
+    // (specification 3.2), from the first one after its reset, and lane
+    // had4 again after a lane reset in traffic. The lanes are on time at
+    // every release but the first one and had4's after its relock, so each
+    // receiver keeps its sequence by the follow rule alone, and every CRC
+    // error is reported and counted.
     task automatic run_crc_every_crossing();
         localparam int BAD_LANE  = 9;
         localparam int LAST_SLOT = 46;

@@ -248,8 +248,10 @@ names another run.
   failed, and the top bench's `crc_every_crossing` fails the CRC check
   on one lane only (`had4`, in `u_pair4`), so no top test reaches the
   follow rule of `u_pair2`. The partition bench's `crc_every_crossing`
-  reaches it on the partition's own draw. A top test with the CRC check
-  failing on every lane has not been written.
+  reaches it on the partition's own draw. After C26 the top bench's
+  `crc_every_crossing` fails the CRC check on every lane; it passes on
+  the RTL and fails with the follow rule disabled (405 errors), but no
+  sign-off has run with it yet.
 - On a lane whose CRC check fails in every crossing, a damaged number in
   the second header after hunting or after a jump still costs the next
   crossing: that lane sets its sequence only by following, and the third
