@@ -166,24 +166,24 @@ position and, on word 9, its CRC result.
 The receiver also follows the crossing numbers. Ten idle lane cycles between
 two crossings stand for a crossing not sent. A header is in sequence when its
 number is the one expected next, or when it follows the number of the header
-before it: one more, and one more for every crossing not sent between the
-two (a bad header gives no number to follow). The number expected next is
-set to one more than a header's own number by a header in sequence, and by a
-crossing with the framing byte whose CRC check passes, at its CRC word; every
-other header position, and every crossing not sent, adds one to it. The
-receiver leaves hunting with no number expected, so the header found by
-hunting is out of sequence. A header out of sequence has the CRC-error tag on
-its entry in the buffer. A damaged number fails its crossing's CRC check, is
-not the number expected, and is followed by no header, so it never sets the
-number expected; the header after it is judged by the number set before it,
-by the header before the damaged one or by that header's CRC check, and is in
-sequence. So after hunting, after a jump of the numbers and in steady
+before it or of the header two before it: one more, or two more, and one more
+for every crossing not sent in between (a bad header gives no number to
+follow). The number expected next is set to one more than a header's own
+number by a header in sequence, and by a crossing with the framing byte whose
+CRC check passes, at its CRC word; every other header position, and every
+crossing not sent, adds one to it. The receiver leaves hunting with no number
+expected, so the header found by hunting is out of sequence. A header out of
+sequence has the CRC-error tag on its entry in the buffer. A damaged number
+fails its crossing's CRC check and is not the number expected, so it never
+sets the number expected. The header after it is two more than the header
+before the damaged one, and is in sequence whether or not the lane's CRC
+check passes. So after hunting, after a jump of the numbers and in steady
 traffic, one damaged number costs only its own crossing. A lane whose numbers
 jump has its first header after the jump out of sequence and the next one in
 sequence. A lane whose CRC check fails in every crossing stays in sequence by
-following its headers' numbers; on such a lane, a damaged number in the second
-header after hunting or after a jump leaves nothing to judge the third by,
-and that header is out of sequence too.
+following its headers' numbers. A single header whose number is wrong but
+whose CRC check passes is out of sequence, and the header after it is in
+sequence when it is two more than the header before the wrong one.
 
 A word sampled at the lane pins is written to the buffer two lane cycles
 later, and becomes visible at the buffer head two or three core cycles after

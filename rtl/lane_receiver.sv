@@ -35,6 +35,8 @@ module lane_receiver
     logic [3:0]               gap_count;
     logic [11:0]              follow_number;
     logic                     follow_known;
+    logic [11:0]              second_number;
+    logic                     second_known;
     logic                     frame_unchecked;
 
     logic                     framing_byte;
@@ -45,6 +47,7 @@ module lane_receiver
     logic                     crc_mismatch;
     logic [11:0]              header_number;
     logic                     follows;
+    logic                     follows_second;
     logic                     in_sequence;
     logic                     number_checked;
     logic                     gap_crossing;
@@ -127,17 +130,20 @@ module lane_receiver
     // Ten idle lane cycles between crossings stand for one crossing not
     // sent. A header is in sequence when its number is the one expected
     // next, or follows that of the header before it (one more, and one more
-    // for each crossing not sent between them). An in-sequence header sets
-    // the number expected next, and so does a crossing whose header had the
-    // framing byte but was out of sequence, once it passes the CRC check
-    // (follow_number holds that header's number plus one from the header to
-    // the CRC word). A damaged number fails the CRC check and is followed by
-    // no header, so it never sets the number expected, and the header after
-    // it is judged by the number set before it. Of 92 equivalent forms this
-    // one synthesized smallest in the flow (specification, section 9.3).
+    // for each crossing not sent between them), or that of the header two
+    // before it (two more, and one more for each crossing not sent since).
+    // An in-sequence header sets the number expected next, and so does a
+    // crossing whose header had the framing byte but was out of sequence,
+    // once it passes the CRC check (follow_number holds that header's number
+    // plus one from the header to the CRC word). A damaged number fails the
+    // CRC check, so it never sets the number expected, and the header after
+    // it is two more than the header before the damaged one
+    // (second_number), whether or not the lane's CRC check passes
+    // (specification, section 3.3).
     assign header_number  = input_word[55:44];
     assign follows        = follow_known && ((header_number ^ follow_number) == 12'd0);
-    assign in_sequence    = follows || (sequence_known && ((header_number ^ next_number) == 12'd0));
+    assign follows_second = second_known && (header_number == second_number);
+    assign in_sequence    = (sequence_known && ((header_number ^ next_number) == 12'd0)) || follows || follows_second;
     assign number_checked = input_valid && last_word && frame_unchecked && (input_word[31:0] == ~crc);
     assign gap_crossing   = !input_valid && (position == 4'd0) && (gap_count == 4'd9);
     assign follow_next    = header_number + 12'd1;
@@ -154,16 +160,21 @@ module lane_receiver
                 gap_count <= gap_crossing ? 4'd0 : gap_count + 4'd1;
         end
 
-        if (rst)
+        if (rst) begin
             follow_known <= 1'b0;
-        else if (input_valid && first_word)
+            second_known <= 1'b0;
+        end else if (input_valid && first_word) begin
             follow_known <= header_good;
+            second_known <= follow_known;
+        end
 
         if (input_valid && first_word)
             frame_unchecked <= header_good && !in_sequence;
 
-        if ((input_valid && first_word) || gap_crossing)
+        if ((input_valid && first_word) || gap_crossing) begin
             follow_number <= (input_valid && first_word) ? follow_next : follow_number + 12'd1;
+            second_number <= (input_valid && first_word) ? follow_number + 12'd1 : second_number + 12'd1;
+        end
 
         if ((input_valid && first_word) || gap_crossing || number_checked)
             next_number <= number_checked ? follow_number

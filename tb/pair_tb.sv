@@ -784,7 +784,12 @@ module pair_tb;
     // 5 flipped). The header of 74, the third good one, locks the lane and
     // is the first written: it is the header after a damaged one, so it is
     // in sequence and on time (specification 3.3 and 4.4).
-    task automatic run_damaged_after_hunt();
+    //
+    // With crc_fault set, the EM lane's CRC word is also wrong in every
+    // crossing, so no crossing of that lane passes the CRC check: the header
+    // of 74 is then in sequence because it is two more than that of 72, and
+    // the CRC error of every crossing is reported and counted (3.2).
+    task automatic run_damaged_after_hunt(bit crc_fault);
         int  reset_slot = 6;
         int  last_slot  = 24;
         real reset_fall;
@@ -796,6 +801,8 @@ module pair_tb;
 
         // Slot s carries crossing 64 + s, so slot 6 is crossing 70
         number_origin = 64;
+        if (crc_fault)
+            set_crc_fault(0, last_slot);
         damage_number(0, reset_slot + 3, 5);
 
         // The crossing cut by the reset may show any progress, and the EM
@@ -818,12 +825,25 @@ module pair_tb;
             fail("bench: the EM lane did not lock at the header of crossing 74");
     endtask
 
+    // Every crossing of a lane sent with a wrong CRC word, from before the
+    // first release to after the last
+    function automatic void set_crc_fault(int lane, int last_slot);
+        crc_every_crossing[lane] = 1'b1;
+        for (int slot = -3; slot <= last_slot + 1; slot++)
+            if (!slot_mode.exists(lane_slot_key(lane, slot)))
+                slot_mode[lane_slot_key(lane, slot)] = SLOT_BAD_CRC;
+    endfunction
+
     // A damaged number in the second header after a jump. Both lanes send
     // nothing for crossings 72 and 73, then number their crossings 1000
     // ahead, and release_crossing follows. Both lanes are late at 1074, the
     // first header after the jump; the EM header of 1075 reads 1043 (bit 5
     // flipped), and the EM lane is on time again from 1076.
-    task automatic run_damaged_after_jump();
+    //
+    // With crc_fault set, the EM lane's CRC word is also wrong in every
+    // crossing: the header of 1076 is then in sequence because it is two
+    // more than that of 1074.
+    task automatic run_damaged_after_jump(bit crc_fault);
         int last_slot = 24;
 
         for (int word = 0; word < 256; word++) begin
@@ -840,6 +860,8 @@ module pair_tb;
         renumber_slot.push_back(10);
         renumber_value.push_back(1074);
         damage_number(0, 11, 5);
+        if (crc_fault)
+            set_crc_fault(0, last_slot);
         if (slot_number(10) != 12'd1074 || (slot_number(11) ^ 12'h020) != 12'd1043)
             fail("bench: numbering of the jump");
 
@@ -886,8 +908,10 @@ module pair_tb;
             "header_error":       run_header_error();
             "sequence_break":     run_sequence_break();
             "crc_every_crossing": run_crc_every_crossing();
-            "damaged_after_hunt": run_damaged_after_hunt();
-            "damaged_after_jump": run_damaged_after_jump();
+            "damaged_after_hunt":     run_damaged_after_hunt(1'b0);
+            "damaged_after_jump":     run_damaged_after_jump(1'b0);
+            "damaged_after_hunt_crc": run_damaged_after_hunt(1'b1);
+            "damaged_after_jump_crc": run_damaged_after_jump(1'b1);
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
 

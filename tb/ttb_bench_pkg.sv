@@ -62,6 +62,9 @@ package ttb_bench_pkg;
     real            lead_override   [longint];
     int             slot_mode       [longint];
     int             number_flip     [longint];
+    // A lane whose CRC word is wrong in every crossing (a persistent link
+    // fault): a damaged number then has a wrong CRC word as well
+    bit             crc_every_crossing [LANES];
     bit             marker_skipped  [longint];
 
     int  stream_last_slot = 1000000;
@@ -211,7 +214,9 @@ package ttb_bench_pkg;
         bit              bad;
         number = slot_number(slot);
         bad    = lane_slot_mode(lane, slot) inside {SLOT_BAD_CRC, SLOT_BAD_NUMBER};
-        words  = build_crossing(number, slot_primitives(lane, slot), lane_slot_mode(lane, slot) == SLOT_BAD_CRC);
+        words  = build_crossing(number, slot_primitives(lane, slot),
+                                lane_slot_mode(lane, slot) == SLOT_BAD_CRC ||
+                                (lane_slot_mode(lane, slot) == SLOT_BAD_NUMBER && crc_every_crossing[lane]));
 
         // One crossing-number bit flipped (bit 5 unless set otherwise) after
         // the CRC word was formed over the true header

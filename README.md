@@ -40,21 +40,24 @@ another run.
 Each receiver follows the crossing numbers of its lane (sections 3.3
 and 4.4 of the specification). A header is in sequence when its number
 is the one expected next, or when it follows the number of the header
-before it (one more, and one more for each crossing not sent between
-them, counted as ten idle lane cycles). A header in sequence sets the
-number expected next, and so does a crossing whose CRC check passes. A
-header out of sequence is tagged, and a late lane keeps only an untagged
-newer header for its own release. A damaged number fails the CRC check
-and sets nothing, so it costs only its own crossing, in steady traffic
-and after hunting, a jump of the numbers, a pause, a lane reset or a
-stop of the grid. A lane whose CRC check fails in every crossing keeps
-its sequence by the follow rule and has its CRC error reported and
+before it or of the header two before it (one more or two more, and one
+more for each crossing not sent in between, counted as ten idle lane
+cycles). A header in sequence sets the number expected next, and so
+does a crossing whose CRC check passes. A header out of sequence is
+tagged, and a late lane keeps only an untagged newer header for its own
+release. A damaged number fails the CRC check and sets nothing, and the
+header after it is two more than the header before it, so it costs only
+its own crossing, whether or not the lane's CRC check passes, in steady
+traffic and after hunting, a jump of the numbers, a pause, a lane reset
+or a stop of the grid. A lane whose CRC check fails in every crossing
+keeps its sequence by the follow rule and has its CRC error reported and
 counted in every crossing (section 3.2). The partition bench's
 `damaged_after_hunt` and `damaged_after_jump` test a damaged number in
-the second header after hunting and after a jump, and each fails on the
-RTL of C25; `crc_every_crossing` (both benches), `header_error`,
-`sequence_break`, `lane_reset`, `handoff` and `workload` test the other
-cases. Release 1.1 (tag `v1.1`, run C17) and release 1.0 (tag `v1.0`,
+the second header after hunting and after a jump, and their `_crc`
+twins the same on a lane whose CRC check fails in every crossing; each
+fails on the receiver without the rule that it tests. `crc_every_crossing`
+(both benches), `header_error`, `sequence_break`, `lane_reset`,
+`handoff` and `workload` test the other cases. Release 1.1 (tag `v1.1`, run C17) and release 1.0 (tag `v1.0`,
 run C14) hold the RTL before these repairs (`doc/release_notes.rst`).
 The open items are listed below.
 
@@ -252,12 +255,6 @@ names another run.
   `crc_every_crossing` fails the CRC check on every lane; it passes on
   the RTL and fails with the follow rule disabled (405 errors), but no
   sign-off has run with it yet.
-- On a lane whose CRC check fails in every crossing, a damaged number in
-  the second header after hunting or after a jump still costs the next
-  crossing: that lane sets its sequence only by following, and the third
-  header has neither a number expected nor a good number to follow
-  (section 3.3 of the specification). Taking that case too would need a
-  second follow number a lane; no test covers it.
 - Bits 2, 5, 6 and 7 of the partition status word (lock at the release
   and buffer overflow) reach no top port. Section 4.9 of the
   specification gives the reason: the user reads lock and overflow in
@@ -298,8 +295,10 @@ logic of `4860c44` and `c2d88c6`); and a header is also in sequence when
 it follows the number of the header before it, so that a lane whose CRC
 check fails in every crossing keeps its sequence (commit `5187775`); and
 a crossing whose CRC check passes sets the number expected next again,
-beside the follow rule, so that a damaged number after hunting or a jump
-costs only its own crossing (commits `923ab82` and `f95d6d9`). The
+beside the follow rule (commits `923ab82` and `f95d6d9`); and a header
+is also in sequence when it is two more than the header two before it,
+so that a damaged number after hunting or a jump costs only its own
+crossing on every lane (section 9.3 names the commit). The
 design changes went through new runs of the flow, C19, C23, C24 and C26
 (`runs/c19_signoff.rst`, `runs/c21_signoff.rst`, `runs/c24_signoff.rst`,
 `runs/c26_signoff.rst`), not ECOs, so no ECO script or patch belongs to
