@@ -795,11 +795,14 @@ outer long edge, EM on the west half and hadronic on the east half. The lookup
 and bank pins sit on the inner edge above their SRAMs. The south row is placed
 R180, so each south partition's lookup and bank pins land over its own SRAMs.
 
-The first synthesis at depth 16 gave 2,070 um2 of cells, so the core is 2,070
-x 1.2 / 0.58 = 4,282 um2. In whole sites and an even number of rows, so that
-the R180 copies keep their rails, the core is 94.608 x 45.360 um (168 rows)
-and the die, with a band of 1.08 um for the pins, 96.768 x 47.520 um, 2.04:1.
-The routed partition fills 58.3% of its core (run P10).
+The first synthesis at depth 16 gave 2,070 um2 of cells, which sized the
+die for 2,070 x 1.2 / 0.58 = 4,282 um2 of core: 96.768 x 47.520 um, 2.04:1, in
+whole sites and an even number of rows (168), so that the R180 copies keep
+their rails. The pins are on the north and south edges, where a band of 1.08
+um between core and die holds them and no cell or strap. The east and west
+edges carry no pin, and the partition's abstract covers its whole outline
+for the top on every layer that it uses, so their bands are 0.27 um (5
+sites). The core is 96.228 x 45.360 um, 4,364.9 um2.
 
 9.2 Top floorplan
 -----------------

@@ -58,7 +58,7 @@ set height [microns [$die dy]]
 set top_layer   {ttb_pair M6   ttb_top M7}
 set aspect      {ttb_pair 2.0  ttb_top 2.5}
 set utilization {placed {44 58} routed {56 60}}
-set keep_out    1.0
+set keep_out    {ttb_pair {0.25 1.0 0.25 1.0} ttb_top {1.0 1.0 1.0 1.0}}
 set channel     12.0
 
 if {![dict exists $top_layer $design]} {
@@ -90,11 +90,16 @@ if {$design eq "ttb_pair"} {
 }
 
 # The band between core and die holds no cell, so pins and the top's wires
-# meet there.
+# meet there: 1 um or more on every edge that has pins (every edge of the
+# top, the north and south edges of the partition), and a quarter of that
+# on the partition's east and west edges, which have none (specification,
+# section 9.1). Bands in the order west, south, east, north.
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
                   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
-if {[microns [tcl::mathfunc::min {*}$margins]] < $keep_out} {
-    fail "the band between core and die is under $keep_out um"
+foreach side {west south east north} margin $margins least [dict get $keep_out $design] {
+    if {[microns $margin] < $least} {
+        fail "the band between core and die on the $side edge is [format %.2f [microns $margin]] um, under $least um"
+    }
 }
 
 set outside 0
@@ -109,7 +114,7 @@ foreach inst [$block getInsts] {
 if {$outside} {
     fail "$outside cells lie in the keep-out band outside the core"
 } else {
-    pass "no cell in the $keep_out um band around the core"
+    pass "no cell in the band around the core ([join [lmap margin $margins {format %.2f [microns $margin]}] {, }] um, west, south, east, north)"
 }
 
 # ============================================================================

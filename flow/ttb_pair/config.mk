@@ -48,13 +48,16 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ============================================================================
 
-# Core from the first synthesis of the whole partition (13,661 cells,
-# 2,070 um2): 2,070 x 1.2 / 0.58 = 4,282 um2 on a 2:1 outline, in whole site
-# columns and an even number of rows (168), so that the R180 copies keep
-# their rails. The 1.08 um band around the core holds no cell and no strap,
-# so the pins and the top's wires meet there.
+# Die from the first synthesis of the whole partition (13,661 cells,
+# 2,070 um2): 2,070 x 1.2 / 0.58 = 4,282 um2 of core on a 2:1 outline, in
+# whole site columns and an even number of rows (168), so that the R180
+# copies keep their rails. The 1.08 um bands along the north and south
+# edges hold the pins and no cell or strap, so the pins and the top's wires
+# meet there. The east and west edges have no pins, and their bands are 0.27
+# um (5 sites), which gives the core 96.228 x 45.360 um (specification,
+# section 9.1).
 export DIE_AREA                = 0 0 96.768 47.520
-export CORE_AREA               = 1.080 1.080 95.688 46.440
+export CORE_AREA               = 0.270 1.080 96.498 46.440
 
 export IO_CONSTRAINTS          = $(FLOW_PAIR)/pins.tcl
 
@@ -81,8 +84,9 @@ export PLACE_DENSITY           = 0.60
 export HOLD_SLACK_MARGIN       = 10
 
 # Pins are placed with the floorplan, so ORFS skips its placement without
-# pins and its hook. The chains are stitched after the global placement.
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_PAIR)/scan_stitch.tcl
+# pins and its hook. After the global placement each output port's buffer
+# goes beside its pin, and the chains are stitched.
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_PAIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_COMMON)/connect_supplies.tcl
 
 # ============================================================================
