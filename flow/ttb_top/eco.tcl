@@ -758,6 +758,136 @@ if { ![design_is_routed] } {
 }
 
 # ============================================================================
+# 4. Hold on the routed wires
+# ============================================================================
+
+# Routing every net again moves hold by some ps: on run C26 an SRAM address
+# pin read 8 ps or more before this route and -3.5 ps at sign-off after it.
+# The routed database is extracted again, and each endpoint under
+# TOP_ECO_ROUTED_HOLD_MARGIN at any corner gets a buffer beside its pin.
+# Only the nets whose pins changed are routed again, on the routes of the
+# others. A router stop on an untouched net (DRT-1231) routes every signal
+# net again instead. Three rounds at most; endpoints still short stay in
+# the log and in sign-off's slack check.
+proc routed_parasitics { round } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/eco_routed_$round.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc signal_nets_changed { before } {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] } {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+set routed_margin $::env(TOP_ECO_ROUTED_HOLD_MARGIN)
+for { set round 1 } { $round <= 3 } { incr round } {
+  routed_parasitics $round
+  eco_report "routed $round"
+  set ends [hold_endpoints $routed_margin $routed_margin]
+  if { [llength $ends] == 0 } {
+    puts "eco: routed round $round, no hold endpoint under $routed_margin ps"
+    break
+  }
+
+  set nets_routed [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    dict set nets_routed [$net getName] [net_pins $net]
+  }
+  set cells_routed [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_routed [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  set added 0
+  foreach {name slack} $ends {
+    set pin [find_pin $name]
+    set setup [get_property $pin slack_max]
+    if { $setup < $setup_floor || [is_port $name] } {
+      puts [format "eco: routed round %d, hold %s %.1f ps left, setup %.1f ps" $round $name $slack $setup]
+      continue
+    }
+    set location [nearest_row_point {*}[pin_point $name]]
+    set buffer eco_hold_$hold_buffers
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: routed round %d, %s at %s, hold %.1f ps, setup %.1f ps" \
+      $round $buffer $name $slack $setup]
+    incr hold_buffers
+    incr added
+  }
+  if { $added == 0 } {
+    global_route -end_incremental
+    break
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED"
+         && [dict exists $cells_routed $name]
+         && [dict get $cells_routed $name] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed [signal_nets_changed $nets_routed]
+  puts "eco: routed round $round, [llength $changed] nets changed:\
+    [lrange [lmap net $changed { $net getName }] 0 40]"
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach net $changed {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  write_db $::env(OBJECTS_DIR)/eco_routed_$round.odb
+  if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_$round.rpt \
+                  -output_maze $::env(RESULTS_DIR)/maze_$round.log -verbose 1 {*}$route_args } message] } {
+    puts "eco: routed round $round, detailed route stopped ($message); every signal net routed again"
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_$round.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_$round.log -verbose 1 {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_$round.log
+  if { ![design_is_routed] } {
+    error "Design has unrouted nets after routed round $round."
+  }
+}
+puts "eco: $hold_buffers hold buffers in all"
+
+# ============================================================================
 # Fill and result
 # ============================================================================
 
