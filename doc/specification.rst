@@ -986,6 +986,16 @@ f95d6d9    ``lane_receiver.sv``: the form of   the first form synthesized 2,197.
            smallest                            of 92 equivalent forms (2,076.5 to
                                                2,268.9 um2, against 2,066.6 um2
                                                before ``923ab82``)
+111a5ae    ``lane_receiver.sv``: a header is   on a lane whose CRC check failed in every
+           also in sequence when it is two     crossing, a damaged number in the second
+           more than the header two before     header after hunting or after a jump left
+           it (second follow number)           the third header out of sequence, so it
+                                               was late as well (partition bench, tests
+                                               ``damaged_after_hunt_crc`` and
+                                               ``damaged_after_jump_crc``); the smallest
+                                               in synthesis of 34 equivalent forms
+                                               (2,104.4 to 2,161.3 um2, against 2,076.5
+                                               um2 before)
 =========  ==================================  ==========================================
 
 The outlines are listed below. The top die grew by the port band of section
