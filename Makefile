@@ -24,7 +24,9 @@ PAIR_CONFIG    := $(CURDIR)/flow/ttb_pair/config.mk
 PAIR_WORK      := $(BUILD)/ttb_pair
 PAIR_RESULTS   := $(PAIR_WORK)/results/asap7/ttb_pair/base
 PAIR_PLACED    := $(PAIR_RESULTS)/3_place.odb
-PAIR_FINAL     := $(PAIR_RESULTS)/6_final.odb
+# The results of record: the base run after the post-route ECO
+PAIR_SIGNED    := $(PAIR_WORK)/results/asap7/ttb_pair/eco
+PAIR_FINAL     := $(PAIR_SIGNED)/6_final.odb
 PAIR_VIEWS     := $(PAIR_WORK)/abstract
 
 # ORFS's own Makefile is not safe for parallel jobs (a stage can start
@@ -42,7 +44,7 @@ PAIR_SUM       := $(shell cat $(PAIR_INPUTS) | sha1sum | cut -c1-40)
 PAIR_STAMP     := $(PAIR_WORK)/inputs.sha1
 
 .PHONY: pair-synth pair-floorplan pair-global-place pair-place pair-cts pair-route \
-        pair-final pair-views pair-clean pair-inputs views-self-test
+        pair-final pair-eco pair-views pair-clean pair-inputs views-self-test
 
 # ORFS judges its stages by file dates, and a new checkout has new dates. The
 # stamp holds a checksum of the partition's settings, hooks, RTL and
@@ -80,9 +82,43 @@ pair-route: pair-inputs
 pair-final: pair-inputs
 	$(ORFS_PAIR) finish
 
+# Post-route ECO
+#
+# flow/ttb_pair_eco.tcl sizes the routed base variant's cells against its
+# extracted wires for setup and hold, routes the changed nets again and
+# writes 6_1_fill.odb of the eco variant, from which the stock report and
+# GDS steps go on. The synthesis netlist is copied along. The script lies
+# outside flow/ttb_pair, so that the base stages keep their checksum.
+#   PAIR_ECO_SETUP_MARGIN  setup is repaired to this slack (ps)
+#   PAIR_ECO_HOLD_MARGIN   hold is repaired to this slack (ps)
+PAIR_ECO_SCRIPT = flow/ttb_pair_eco.tcl
+PAIR_ECO_VARS   = PAIR_ECO_SETUP_MARGIN=8 PAIR_ECO_HOLD_MARGIN=8
+PAIR_ECO_DIRS   = $(foreach dir,logs objects reports results,$(PAIR_WORK)/$(dir)/asap7/ttb_pair/eco)
+PAIR_ECO_STAMP  = $(PAIR_WORK)/eco.sha1
+
+# The stage runs again when the base run's input checksum, the script or
+# the settings above change, or when a result is missing.
+pair-eco: pair-final
+	@sum=$$( (cat $(PAIR_STAMP) $(PAIR_ECO_SCRIPT); echo '$(PAIR_ECO_VARS)') | sha1sum | cut -c1-40 ); \
+	if [ "$$(cat $(PAIR_ECO_STAMP) 2>/dev/null)" = "$$sum" ] && \
+	   [ -s $(PAIR_SIGNED)/6_final.odb ] && [ -s $(PAIR_SIGNED)/6_final.gds ]; then \
+	    echo "pair-eco: up to date"; exit 0; \
+	fi; \
+	rm -f $(PAIR_ECO_STAMP); \
+	mkdir -p $(PAIR_ECO_DIRS) && \
+	rm -f $(PAIR_SIGNED)/6_* && \
+	cp $(PAIR_RESULTS)/1_2_yosys.v $(PAIR_SIGNED)/ && \
+	$(ORFS_PAIR) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(PAIR_ECO_SCRIPT) \
+	  RUN_LOG_NAME_STEM=6_0_eco PAIR_ECO_SOURCE=$(PAIR_RESULTS)/6_final.odb \
+	  PAIR_ECO_SPEF=$(PAIR_RESULTS)/6_final.spef $(PAIR_ECO_VARS) && \
+	test -f $(PAIR_SIGNED)/6_1_fill.odb && \
+	$(ORFS_PAIR) FLOW_VARIANT=eco do-6_report && \
+	$(ORFS_PAIR) FLOW_VARIANT=eco do-gds && \
+	echo $$sum > $(PAIR_ECO_STAMP) || { echo "pair-eco: failed, see $(PAIR_WORK)/logs/asap7/ttb_pair/eco"; exit 1; }
+
 # Abstract and timing views for the top, one corner a session, from the
-# flow's constraints without input drivers
-PAIR_VIEW_RUN   = $(ORFS_PAIR) VIEWS_DIR=$(PAIR_VIEWS) \
+# flow's constraints without input drivers, of the eco variant
+PAIR_VIEW_RUN   = $(ORFS_PAIR) FLOW_VARIANT=eco VIEWS_DIR=$(PAIR_VIEWS) \
                   VIEWS_SDC=$(CURDIR)/constraints/ttb_pair_common.sdc \
                   RUN_SCRIPT=$(CURDIR)/flow/views/abstract.tcl run
 
@@ -109,7 +145,7 @@ views-self-test:
 	python3 flow/views/early_outputs.py --self-test
 	python3 scripts/view_agreement.py --self-test
 
-pair-views: pair-final
+pair-views: pair-eco
 	$(PAIR_VIEW_RUN) CORNERS=slow    RUN_LOG_NAME_STEM=views_slow \
 	    VIEWS_CLOCK_SLEWS='$(PAIR_CLOCK_SLEWS_slow)'
 	rm -f $(PAIR_VIEWS)/ttb_pair_fast.lib $(PAIR_VIEWS_EARLY)/ttb_pair_fast_*.lib
@@ -150,10 +186,10 @@ early-pair: pair-place
 # their clocks, as the flow stitches them.
 PAIR_SCAN_CHAINS := 0 core_clk 1 core_clk 2 lane_em_clk 3 lane_had_clk
 SCAN_ODB       ?= $(PAIR_FINAL)
-SCAN_NETLIST   ?= $(PAIR_RESULTS)/6_final.v
+SCAN_NETLIST   ?= $(PAIR_SIGNED)/6_final.v
 SCAN_DIR       := $(PAIR_WORK)/scan
 
-scan-check: pair-final
+scan-check: pair-eco
 	$(MAKE) --no-print-directory scan-shift
 
 # The same on the partition as built, without asking the flow first

@@ -8,7 +8,7 @@
 STA            ?= sta
 CHECK_THREADS  ?= 3
 CHECKS         := $(CURDIR)/build/checks
-CHECK_PAIR     := $(BUILD)/ttb_pair/results/asap7/ttb_pair/base
+CHECK_PAIR     := $(BUILD)/ttb_pair/results/asap7/ttb_pair/eco
 CHECK_TOP      ?= $(BUILD)/ttb_top/results/asap7/ttb_top/eco
 
 STA_CHECK       = FLOW_HOME=$(FLOW_HOME) TTB_TOP_RESULTS=$(CHECK_TOP) $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit

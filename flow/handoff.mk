@@ -19,7 +19,7 @@ HANDOFF_PLATFORM   = $(FLOW_HOME)/platforms/asap7
 # Levels
 # ============================================================================
 
-HANDOFF_RESULTS_ttb_pair ?= $(PAIR_RESULTS)
+HANDOFF_RESULTS_ttb_pair ?= $(PAIR_SIGNED)
 HANDOFF_RESULTS_ttb_top  ?= $(TOP_SIGNED)
 HANDOFF_CONFIG_ttb_pair   = $(PAIR_CONFIG)
 HANDOFF_CONFIG_ttb_top    = $(TOP_CONFIG)

@@ -8,8 +8,8 @@ design  = "designs/ttb_pair.json"
 
 [files]
 synth = "build/flow/ttb_pair/results/asap7/ttb_pair/base/1_2_yosys.v"
-odb   = "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb"
-gds   = "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.gds"
+odb   = "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb"
+gds   = "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -188,18 +188,18 @@ says    = "GATE CLOCK FAIL"
 
 [[fault]]
 name    = "scan_si_to_d"
-build   = "python3 tests/cases/faults/scan_si_to_d.py build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v 100"
+build   = "python3 tests/cases/faults/scan_si_to_d.py build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v 100"
 command = "make scan-shift"
 says    = "SCAN SHIFT FAIL"
-needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v"]
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v"]
 
 [[fault]]
 name    = "slvt_swap"
-build   = "FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FAULT_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb openroad -threads 2 -no_init -no_splash -exit tests/cases/faults/slvt_swap.tcl"
-command = "TARGETS_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb openroad -threads 2 -no_init -no_splash -exit scripts/targets.tcl"
+build   = "FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FAULT_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb openroad -threads 2 -no_init -no_splash -exit tests/cases/faults/slvt_swap.tcl"
+command = "TARGETS_ODB=build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb openroad -threads 2 -no_init -no_splash -exit scripts/targets.tcl"
 says    = "misses in ttb_pair"
-needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb"]
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb"]
 
 [[fault]]
 name    = "cell_to_corner"
@@ -215,10 +215,10 @@ name    = "handoff_ideal_clocks"
 patch   = "tests/cases/faults/handoff_ideal_clocks.patch"
 command = "make handoff-timing-ttb_pair-func-slow"
 says    = "differs from the project's timing"
-needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.gds",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef"]
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.gds",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.spef"]
 
 [[fault]]
 name    = "stage_log_cut"

@@ -43,7 +43,7 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "ttb_pair"
 lef  = "$pair_views/ttb_pair.lef"
-gds  = "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.gds"
+gds  = "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.gds"
 lib  = { slow = "$pair_views/ttb_pair_slow.lib", typical = "$pair_views/ttb_pair_typical.lib", fast = "$pair_views/ttb_pair_fast.lib" }
 
 # ============================================================================
@@ -127,11 +127,11 @@ says    = "FOUR STATE FAIL"
 
 [[fault]]
 name    = "flat_slow_leaf"
-build   = "python3 tests/cases/faults/spef_slow_net.py build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v 'deskew.crossing[0]$_DFFE_PP_' CLK 300"
+build   = "python3 tests/cases/faults/spef_slow_net.py build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.spef build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v 'deskew.crossing[0]$_DFFE_PP_' CLK 300"
 command = "mkdir -p build/checks && FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=build/checks/flat_fault.rpt TTB_VIEWS=flow sta -threads 3 -no_init -no_splash -exit scripts/flat_timing.tcl"
 says    = "misses in func at SS"
-needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v",
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.spef",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.spef",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v"]
 
@@ -139,21 +139,21 @@ needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef",
 # needs both levels' routed views.
 [[fault]]
 name    = "gray_slow_bit"
-build   = "python3 tests/cases/faults/spef_slow_net.py build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v 'em_buffer.write_pointer_sync.first_stage[2]$_DFF_P_' D 300"
+build   = "python3 tests/cases/faults/spef_slow_net.py build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.spef build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v 'em_buffer.write_pointer_sync.first_stage[2]$_DFF_P_' D 300"
 command = "GRAY_CORNER=slow TTB_VIEWS=flow sta -threads 3 -no_init -no_splash -exit scripts/gray_bus.tcl"
 says    = "buses missed at SS"
-needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v",
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.spef",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.spef",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v"]
 
 [[fault]]
 name    = "gray_missing_bus"
-build   = "sed -i 's/head_pointer_sync\\.first_stage\\[1\\]/head_pointer_sync.moved_stage[1]/g' build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v"
+build   = "sed -i 's/head_pointer_sync\\.first_stage\\[1\\]/head_pointer_sync.moved_stage[1]/g' build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v"
 command = "GRAY_CORNER=slow TTB_VIEWS=flow sta -threads 3 -no_init -no_splash -exit scripts/gray_bus.tcl"
 says    = "buses missing at SS"
-needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.spef",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v",
+needs   = ["build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.spef",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.spef",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v"]
 
@@ -164,8 +164,8 @@ command = "make top-scan-check"
 says    = "SCAN SHIFT FAIL"
 needs   = ["build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.odb",
            "build/flow/ttb_top/results/asap7/ttb_top/eco/6_final.v",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.odb",
-           "build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.v"]
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.odb",
+           "build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.v"]
 
 [[fault]]
 name    = "top_lvs_si_to_d"

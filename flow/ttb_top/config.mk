@@ -42,7 +42,7 @@ export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS) $(TOP_PAIR_DIR)/ttb_pair_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # The partition's routed layout is merged into the top's GDS
-TOP_PAIR_GDS          ?= $(TOP_PROJECT)/build/flow/ttb_pair/results/asap7/ttb_pair/base/6_final.gds
+TOP_PAIR_GDS          ?= $(TOP_PROJECT)/build/flow/ttb_pair/results/asap7/ttb_pair/eco/6_final.gds
 export ADDITIONAL_GDS  = $(TOP_PAIR_GDS)
 
 # ============================================================================
