@@ -130,6 +130,8 @@ top-final: top-inputs
 #                        read some 14 ps less in flat timing than through
 #                        the view, 0.2 to 3.1 ps less since the fast view's
 #                        arcs are early (run V2)
+#   TOP_ECO_SRAM_HOLD_MARGIN the same, at least, for endpoints on an SRAM's
+#                        pin (ps), where routing again moved hold most
 #   TOP_ECO_ROUTED_HOLD_MARGIN hold endpoints under it on the routed and
 #                        extracted wires get buffers, and their nets are
 #                        routed again (ps)
@@ -142,7 +144,8 @@ top-final: top-inputs
 TOP_ECO_DIRS    = $(foreach dir,logs objects reports results,$(TOP_WORK)/$(dir)/asap7/ttb_top/eco)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/ttb_top/eco
 TOP_ECO_VARS    = TOP_ECO_SLEW_LIMIT=320 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_CLOCK_SLEW=60 TOP_ECO_RING_CLOCK_SLEW=50 \
-                  TOP_ECO_CLOCK_SPAN=20 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PARTITION_HOLD_MARGIN=22 TOP_ECO_ROUTED_HOLD_MARGIN=4 \
+                  TOP_ECO_CLOCK_SPAN=20 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_PARTITION_HOLD_MARGIN=22 TOP_ECO_SRAM_HOLD_MARGIN=16 \
+                  TOP_ECO_ROUTED_HOLD_MARGIN=4 \
                   TOP_ECO_SETUP_FLOOR=100 TOP_ECO_EARLY_CLOCK=25 \
                   TOP_ECO_EARLY_BUFFER=BUFx2_ASAP7_75t_L \
                   TOP_ECO_SLEW_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \

@@ -613,10 +613,21 @@ proc from_partition { name } {
   return [expr { $inst ne "NULL" && [[$inst getMaster] isBlock] }]
 }
 
-proc hold_endpoints { margin partition_margin } {
+# Endpoints on an SRAM's pin take TOP_ECO_SRAM_HOLD_MARGIN at least. The
+# SRAMs' pins stand close together on one edge, and routing every net again
+# moved hold there by more than the plain margin: run C26's
+# g_pair[6].u_bank.u_bank/raddr_in[3] read 8 ps or more here and -3.5 ps
+# at sign-off, as E9's raddr_in[6] had gone from +0.5 to -3.4 ps.
+proc at_sram { name } {
+  set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
+  return [expr { $inst ne "NULL" && [[$inst getMaster] isBlock]
+                 && [[$inst getMaster] getName] ne "ttb_pair" }]
+}
+
+proc hold_endpoints { margin partition_margin sram_margin } {
   set found {}
   foreach path_end [find_timing_paths -path_delay min \
-                      -slack_max [expr { max($margin, $partition_margin) }] \
+                      -slack_max [expr { max($margin, $partition_margin, $sram_margin) }] \
                       -group_path_count 100000 -endpoint_path_count 1] {
     lappend found [get_full_name [get_property $path_end endpoint]] \
       [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack]
@@ -624,6 +635,9 @@ proc hold_endpoints { margin partition_margin } {
   set ends {}
   foreach {end start slack} $found {
     set limit [expr { [from_partition $start] ? $partition_margin : $margin }]
+    if { [at_sram $end] } {
+      set limit [expr { max($limit, $sram_margin) }]
+    }
     if { $slack < $limit } {
       lappend ends $end $slack
     }
@@ -634,7 +648,8 @@ proc hold_endpoints { margin partition_margin } {
 set hold_buffers 0
 set hold_skipped {}
 for { set pass 0 } { $pass < 3 } { incr pass } {
-  set ends [hold_endpoints $hold_margin $::env(TOP_ECO_PARTITION_HOLD_MARGIN)]
+  set ends [hold_endpoints $hold_margin $::env(TOP_ECO_PARTITION_HOLD_MARGIN) \
+              $::env(TOP_ECO_SRAM_HOLD_MARGIN)]
   if { [llength $ends] == 0 } {
     break
   }
@@ -766,13 +781,32 @@ if { ![design_is_routed] } {
 # The routed database is extracted again, and each endpoint under
 # TOP_ECO_ROUTED_HOLD_MARGIN at any corner gets a buffer beside its pin.
 # Only the nets whose pins changed are routed again, on the routes of the
-# others. A router stop on an untouched net (DRT-1231) routes every signal
-# net again instead. Three rounds at most; endpoints still short stay in
-# the log and in sign-off's slack check.
+# others (run E9's way, 0 violations on C2). A router stop on an untouched
+# net (DRT-1231) routes every signal net again instead. Three rounds at
+# most; endpoints still short stay in the log and in sign-off's slack
+# check.
+#
+# The extraction runs in a session of its own on a copy of the database:
+# extract_parasitics encodes every wire of the database that it reads anew,
+# and the router breaks on kept wires so encoded (run E9: 1.3 million
+# violations in its first pass).
 proc routed_parasitics { round } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/eco_routed_$round.spef
-  write_spef $spef
+  set odb    $::env(OBJECTS_DIR)/eco_routed_$round.odb
+  set spef   $::env(OBJECTS_DIR)/eco_routed_$round.spef
+  set script $::env(OBJECTS_DIR)/eco_extract_$round.tcl
+  write_db $odb
+  set out [open $script w]
+  puts $out "read_db $odb"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/6_0_eco_extract_$round.log 2>@1
+  if { ![file exists $spef] } {
+    error "eco: extraction of round $round wrote no $spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -796,7 +830,7 @@ set routed_margin $::env(TOP_ECO_ROUTED_HOLD_MARGIN)
 for { set round 1 } { $round <= 3 } { incr round } {
   routed_parasitics $round
   eco_report "routed $round"
-  set ends [hold_endpoints $routed_margin $routed_margin]
+  set ends [hold_endpoints $routed_margin $routed_margin $routed_margin]
   if { [llength $ends] == 0 } {
     puts "eco: routed round $round, no hold endpoint under $routed_margin ps"
     break
@@ -864,7 +898,6 @@ for { set round 1 } { $round <= 3 } { incr round } {
       odb::dbWire_destroy $wire
     }
   }
-  write_db $::env(OBJECTS_DIR)/eco_routed_$round.odb
   if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_$round.rpt \
                   -output_maze $::env(RESULTS_DIR)/maze_$round.log -verbose 1 {*}$route_args } message] } {
     puts "eco: routed round $round, detailed route stopped ($message); every signal net routed again"
