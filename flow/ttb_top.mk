@@ -18,7 +18,7 @@ ORFS_TOP        = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 TOP_PAIR_DIR   ?= $(BUILD)/ttb_pair/abstract
-TOP_PAIR_GDS   ?= $(BUILD)/ttb_pair/results/asap7/ttb_pair/base/6_final.gds
+TOP_PAIR_GDS   ?= $(BUILD)/ttb_pair/results/asap7/ttb_pair/eco/6_final.gds
 
 .PHONY: top-inputs top-synth top-floorplan top-global-place top-place top-cts \
         top-global-route top-route top-final top-eco top-clean

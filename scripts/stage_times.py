@@ -17,7 +17,7 @@ parser.add_argument("--out")
 args = parser.parse_args()
 
 # The top's post-route ECO writes the eco variant
-VARIANTS = {"ttb_pair": ["base"], "ttb_top": ["base", "eco"]}
+VARIANTS = {"ttb_pair": ["base", "eco"], "ttb_top": ["base", "eco"]}
 
 # ORFS ends every OpenROAD stage log with its summary line: stage, elapsed
 # seconds, peak memory in MB and the first 20 digits of the result's sha1

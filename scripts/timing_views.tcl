@@ -52,10 +52,10 @@ proc read_corner_libraries {corner} {
 # from the clock tree stage (4) on.
 proc level_views {level corner} {
     set signoff  $::project_root/build/signoff/$level
-    # The top's results of record come after its post-route ECO.
+    # Both levels' results of record come after their post-route ECOs.
     # TTB_TOP_RESULTS names another results folder of the top, such as the
     # base run's before the ECO.
-    set variant  [expr {$level eq "ttb_top" ? "eco" : "base"}]
+    set variant  eco
     set results  $::project_root/build/flow/$level/results/asap7/$level/$variant
     if {$level eq "ttb_top" && [info exists ::env(TTB_TOP_RESULTS)]} {
         set results [file normalize $::env(TTB_TOP_RESULTS)]
