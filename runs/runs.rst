@@ -215,6 +215,17 @@ C26     both       make signoff at 028baa1, moved  +25.2      0          -3.5 (F
                    -3.5 ps at one SRAM pin); flat
                    timing and view agreement
                    miss; seven own checks pass
+C27     both       make signoff at 29d9d9f, again  +7.7       0          +4.3 (FF)    0            0 router   2,585 um2     ``c27_signoff.rst``
+                   at 382e7c8 with the            (pair)                (top)                                 partition
+                   partition's post-route ECO                                                                 cells
+                   (second follow number, 0.27
+                   um east and west bands);
+                   partition SIGNOFF PASS and
+                   --release PASS; top sign-off
+                   fails on faults (view lookup
+                   of the base variant), again
+                   after 456807a; all nine own
+                   checks pass
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

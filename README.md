@@ -7,35 +7,35 @@ output ports. It is built in ASAP7 at a 1.0 GHz core clock as one lane-pair
 partition (`ttb_pair`), hardened once and placed eight times, under a top
 level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
-![Top after routing and its ECO, run C26](runs/c26_top_routed.png)
+![Top after routing and its ECO, run C27](runs/c27_top_routed.png)
 
-**The design as it stands is not signed off.** Run C26
-(`runs/c26_signoff.rst`) built both levels from synthesis with the
-receiver's sequence mend of `f95d6d9`: `make -j2 signoff
-SIGNOFF_FLAGS=--record` in a new clone of `028baa1` with an empty build
-folder, moved to `d07988b` (the partition's fast view written at 35 ps
-of clock slew) before the partition's views were written. The partition
-gave SIGNOFF PASS (28 checks) and `signoff run --release` PASS (29
-checks, record 19 of 19). The top gave SIGNOFF FAIL on one check: hold
-at FF misses by 3.5 ps at one of 15,389 endpoints (a bank SRAM's read
-address, `g_pair[6].u_bank.u_bank/raddr_in[3]`), in func and shift
-mode. That miss stands in `signoff/pending`; an ECO round on the routed
-top has not run. The top's other 29 checks passed (bench 29 of 29
-items, coverage 99.76% lines and 99.24% branches, mutants 29 of 30 and
-17 of 20, IR, DRC, LVS, gate-level simulation, faults 6 of 6). Of the
-make's own checks, run by hand with the make's targets on its build
-while the top's sign-off ran, seven pass (Gray buses, targets with the
-partition at 59.96% utilization, scan shift of both levels, top LVS,
-four-state reset, model check, gated clocks) and two miss: flat timing
-(the same hold endpoint, -3.5 ps) and view agreement (slow setup at
-four outputs of `u_pair1`, up to 1.8 ps over the bar). All three misses
-are listed in `signoff/pending`. The top's table rows below are still
-C24's unless they name C26.
+**The design as it stands is not signed off.** Run C27
+(`runs/c27_signoff.rst`) built both levels from synthesis with the
+receiver's second follow number (`111a5ae`): `make -j2 signoff
+SIGNOFF_FLAGS=--record` in a new clone with an empty build folder,
+started at `29d9d9f`, stopped once the partition's sign-off read setup
+-2.1 ps at SS, and started again at `382e7c8` with the partition's
+post-route ECO (`make pair-eco`), the partition's base stages kept by
+checksum. The partition gave SIGNOFF PASS (28 checks) and `signoff run
+--release` PASS (29 checks). The top's sign-off in that make failed only
+on two rows of `signoff/pending` that C26 had left and that no longer
+failed (hold at FF is +4.3 ps); with them removed (`5c499b4`), `signoff
+run signoff/ttb_top.toml --record` on the same build gave SIGNOFF FAIL
+on one check, faults: three fault cases could not run their clean
+command, since the own checks' view lookup still named the partition's
+base variant, which a fault's copy of the project does not hold. Every
+other check of the top passed (29). `456807a` mends the lookup, and the
+top's sign-off is being run again on the same build; its verdict is not
+in this writing. The nine own checks of the make were run by hand with
+the make's targets on the same build while the top's sign-off ran, and
+all pass: flat timing, view agreement, Gray buses, targets, top scan
+shift, top LVS, four-state reset, model check and gated clocks.
+`signoff/pending` is empty.
 
 C24 (`runs/c24_signoff.rst`, `2bce23e`) is the last run on which both
 levels passed sign-off, with `--release` and all nine own checks, on the
-RTL before the mend. The figures below are C26's unless a row names
-another run.
+RTL before the receiver's mends. The figures below are C27's unless a
+row names another run.
 
 Each receiver follows the crossing numbers of its lane (sections 3.3
 and 4.4 of the specification). A header is in sequence when its number
@@ -64,56 +64,62 @@ The open items are listed below.
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
-Figures come from the run of record C24 (`runs/c24_signoff.rst`, the
-make at commit `2bce23e` and the runs on its results) unless the row
+Figures come from run C27 (`runs/c27_signoff.rst`: the make started
+again at `382e7c8`, the top's sign-off at `5c499b4` on its build, and
+the own checks run by hand with the make's targets on it) unless the row
 names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in sign-off of C24 |
+| Throughput | 25 cycles per crossing | 25 | bench `+test=workload` in the top's sign-off of C27 |
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
-| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in sign-off of C24 |
-| Bench, coverage | every run, 90% lines and branches | 28 of 28 items, 99.76% lines, 99.23% branches | top sign-off of C24 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 19 of 20 (survivors 12 and 106) | same run |
-| Mutants, partition draw | 85% and 70% | 29 of 30, 19 of 20 with the partition bench, one more proved equivalent in each (survivors 10 and 91); at a release, where only the top's bench counts, 28 of 30 and 18 of 20 (survivors 10, 19, 90 and 91) | partition sign-off of C26 and its `--release` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7; with `--release` SIGNOFF PASS, 29 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C26; `signoff run signoff/ttb_pair.toml --release` on C26 |
-| Partition cells | 23,000 planned | 14,114 (synthesis), 15,328 (placed and routed) | run C26 |
-| Partition setup, SS | 0 or more | +25.2 ps func (a ring's range compare), +358.5 ps shift | partition sign-off of C26 |
-| Partition hold, FF | 0 or more | +7.9 ps (`release_crossing[7]` to the deskew's crossing register) | same run |
-| Lane clock insertion and skew | 350 ps, 80 ps | 222.4 ps, 49.4 ps (SS, all 16 lanes) | `make flat-timing` on C24 |
-| Gray bus delay and spread | 700 ps, 150 ps | 125.4 ps, 53.7 ps (SS); 64.7 ps, 28.5 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C24 |
-| Partition static IR drop | 1.0% | 0.31% VDD, 0.31% VSS | partition sign-off of C26 |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's own windows of this layout, 12,757 stock markers in 13 rules and no violation | partition sign-off of C26 |
-| Partition utilization | 58% within 2 points | 59.96% routed (2,558.4 um2 of cells in 4,291.4 um2; C21: 60.5%, missed) | partition sign-off of C26 |
-| SLVT share | 28% of cells or less | 0% (partition, 15,304 cells), 6.0% (top, 29,474 cells) | `make targets` on C24 |
-| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C24 |
-| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C24 |
-| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` of the make and `make top-scan-check` by hand, on C26 |
-| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 459.2 ps, 83.0 ps (SS) | `make flat-timing` on C24 |
-| Boundary paths, flat | 0 or more | +41.8 ps setup (SS, `scan_in[30]` to a partition's scan input), +18.9 ps hold (FF, partition to a bank SRAM's data pin), +27.4 ps hold into a partition | same run |
-| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +5.6 ps setup (SS, a partition's range compare), +6.5 ps hold (FF, between two registers of a partition's tower calibration), func and shift | same run |
-| Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C24 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6; with `--release` SIGNOFF PASS, 31 checks, record 19 of 19 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C24; `signoff run signoff/ttb_top.toml --release` on C24 |
-| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw); the other 800 windows of this layout have not been drawn | top sign-off of C24 |
-| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass, 29,474 cells and 24 macros, no net or pin unmatched | top sign-off and `make top-lvs` of C24 |
-| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23 or C24; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
-| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition +0.8 ps median, -1.3 to +2.0 ps over flat on all 896 outputs; setup at SS -0.4 ps median, -3.2 to +2.5 ps (met; C23 had missed by up to 8.5 ps at `lut_read`) | `make view-agreement` on C24 (`runs/excerpts/view_agreement_c24.txt`) |
-| Top static IR drop | 1.5% | 1.21% VDD, 1.17% VSS | top sign-off of C24 |
-| Top clock-pin slew, TT | 60 ps | 40.8 ps, every register pin | same run |
-| Top setup, SS | 0 or more | +54.2 ps func (the bridge's address register to a lookup port's read-data register), +289.2 ps shift | same run |
-| Top hold, FF | 0 or more | +7.5 ps (a bank word register to a crossbar pipeline register, and the bridge's lookup staging register to a lookup SRAM) | same run |
+| Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in the top's sign-off of C27 |
+| Bench, coverage | every run, 90% lines and branches | 29 of 29 items, 99.76% lines, 99.24% branches | top sign-off of C27 |
+| Mutants, top draw | 85% and 70% | 29 of 30, 18 of 20 | same run |
+| Mutants, partition draw | 85% and 70% | 29 of 30, 19 of 20 with the partition bench, one more proved equivalent in each (survivors 10 and 91) | partition sign-off of C27 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C27 |
+| Partition cells | 23,000 planned | 14,327 (synthesis), 15,515 (placed and routed) | run C27 |
+| Partition setup, SS | 0 or more | +7.7 ps func (a ring's range compare, after the post-route ECO; -2.1 ps before it), +360.6 ps shift | partition sign-off of C27 |
+| Partition hold, FF | 0 or more | +8.4 ps (a calibration product register to a buffer head word's scan input) | same run |
+| Lane clock insertion and skew | 350 ps, 80 ps | 223.1 to 223.6 ps, 49.7 to 50.7 ps (SS, all 16 lanes) | `make flat-timing` on C27 (`runs/excerpts/flat_timing_c27.txt`) |
+| Gray bus delay and spread | 700 ps, 150 ps | 124.1 ps, 56.5 ps (SS); 63.6 ps, 29.1 ps (FF); 32 of 32 buses, all 16 lanes, top flat | `make gray-bus` on C27 |
+| Partition static IR drop | 1.0% | 0.31% | partition sign-off of C27 |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations; DRC on sign-off's own windows of this layout, 12,894 stock markers and no violation | partition sign-off of C27 |
+| Partition utilization | 58% within 2 points | 59.57% routed (2,585.4 um2 of cells in 4,364.9 um2, the core of 0.27 um east and west bands) | partition sign-off of C27 |
+| SLVT share | 28% of cells or less | 0% (partition, 15,515 cells), 6.0% (top, 29,373 cells) | `make targets` on C27 |
+| Outline | 2:1 partition, 5:2 top, channels 12 um or less | 2.04:1, 2.50:1, 2.16 um | `make targets` on C27 |
+| Lookup and bank pins over their own SRAM | 16 of 16 | 16 of 16 | `make targets` on C27 |
+| Scan shift, every chain | pass | pass, 4 partition chains; 35 chains through the routed top and partitions, 5,633 scan flops | `make scan-shift` of the make and `make top-scan-check` by hand, on C27 |
+| core_clk insertion and skew, whole chip | 590 ps, 100 ps | 440.9 ps, 88.0 ps (SS) | `make flat-timing` on C27 |
+| Boundary paths, flat | 0 or more | +20.1 ps setup (SS, `scan_in[30]` to a partition's scan input), +20.3 ps hold (FF, partition to a bank SRAM's data pin), +35.8 ps hold into a partition | same run |
+| Every path within a clock domain, flat (partitions' insides too) | 0 or more | +7.6 ps setup (SS, a partition's range compare), +4.3 ps hold (FF, the corner turn's read address to a bank SRAM's address pin), func and shift | same run |
+| Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C27 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on faults (3 of 6: the clean commands of three fault cases found no partition netlist under the base variant), 29 checks passed; again on the same build after `456807a`: not finished at this writing | `signoff run signoff/ttb_top.toml --record` on C27's build at `5c499b4` |
+| Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw; 80,104 stock markers in 16 rules); the other 800 windows of this layout have not been drawn | top sign-off of C27 |
+| Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass | top sign-off and `make top-lvs` of C27 |
+| Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23 to C27; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
+| Partition view against flat timing | within 4 ps where the view could hide a miss | hold at FF from a partition -0.5 ps median, -3.3 to +0.6 ps over flat on all 896 outputs; setup at SS -6.4 ps median, -8.7 to -1.9 ps (met; C26 had missed by up to 1.8 ps at `u_pair1/lut_read`) | `make view-agreement` on C27 (`runs/excerpts/view_agreement_c27.txt`) |
+| Top static IR drop | 1.5% | 1.21% | top sign-off of C27 |
+| Top clock-pin slew, TT | 60 ps | 40.7 ps, every register pin | same run |
+| Top setup, SS | 0 or more | +67.6 ps func (framer 7's output register to `out7_data[21]`), +289.5 ps shift | same run |
+| Top hold, FF | 0 or more | +4.3 ps (the corner turn's read address to bank SRAM 1's address pin), func and shift | same run |
 | Top slew, capacitance, port buffers | 320 ps; Liberty; every port | none over; none over; every port buffered | same run |
-| Top gate-level simulation | every test, four starts | pass, 16 of 16 | same run |
-| Top bench, coverage, mutants | pass | pass; bench 28 of 28, mutants 29 of 30 and 19 of 20 | same run |
+| Top gate-level simulation | every test, four starts | pass | same run |
+| Top bench, coverage, mutants | pass | pass; bench 29 of 29, mutants 29 of 30 and 18 of 20 | same run |
 
 ## Open items
 
-- The run of record C24 built both levels from an empty build folder at
-  `2bce23e` (`runs/c24_signoff.rst`). The partition is at 59.8%
-  utilization against 58 +- 2, 0.2 points under the limit. The form of
-  the receiver's sequence logic was chosen among 16 equivalent forms by
-  the flow's synthesis area (2,066.6 to 2,222.2 um2; section 3 of the
-  record), as for C23. Any later growth of the partition has no room.
+- The partition is at 59.57% utilization against 58 +- 2, 0.43 points
+  under the limit (run C27). The receiver's second follow number grew
+  synthesis from 2,076.5 to 2,104.4 um2 in the smallest of 34
+  equivalent forms (`runs/excerpts/receiver_forms2.txt`); it fits
+  because the partition's east and west bands, which carry no pin, went
+  from 1.08 to 0.27 um (section 9.1 of the specification). The die is
+  at its limit of 4,600 um2, so any later growth has no room.
+- The partition's setup at SS closes only after its post-route ECO (run
+  C27: -2.1 ps on the ring's range compare before it, +7.7 ps after).
+  The flow's repair on estimated wires leaves that path at -22 to -26
+  ps; C26 had met it at +25.2 ps before any ECO.
 - Register trees at the top (`flow/ttb_top/tree_route.tcl`): the last
   global route routes the 128 clock nets between tree buffers alone,
   holds their M6 and M7 tracks with routing obstructions while every net
@@ -133,44 +139,36 @@ names another run.
   router then counted M6 and M7 at over 1.5 times their capacity, and the
   detailed router did not converge (`runs/c13_signoff.rst`, section 2).
 - DRC coverage: sign-off's DRC draws 200 of the top's 1,000 windows and
-  36 of the partition's 50. Both layouts of C24 are new, and only
+  36 of the partition's 50. Both layouts of C27 are new, and only
   sign-off's own draws have been made on them. On C20's partition `make
   drc-coverage` drew 49 of the 50 over 11 draws, and on C17's and C13's
   tops 649 and 789 of the 1,000, all with stock markers only
   (`runs/excerpts/drc_coverage_ttb_pair.txt`,
   `runs/excerpts/drc_coverage_ttb_top.txt`,
   `runs/excerpts/drc_coverage_ttb_top_c13.txt`); those layouts are not
-  C24's.
-- Own check `make view-agreement` missed on C25: the partition's fast
-  view reads hold at `u_pair6/bank_data[26]` 4.02 ps over flat timing
-  (+9.01 against +4.99 ps), over the 4.0 ps bar, on one pin of 896; all
-  other pins and the setup bar were within (setup at SS -12.8 to -1.8
-  ps). Flat timing, which judges the boundary, met hold there. The
-  cause on this pin was not read.
-- Own check `make view-agreement` passes on C24 (setup at SS within
-  -3.2 to +2.5 ps of flat timing on all 896 partition outputs), where
-  C23 missed by 4.2 to 8.5 ps on `lut_read` of five partitions. The
-  path of C23's worst pin, `u_pair1/lut_read`, read in both sessions,
-  shows the cause (`runs/c24_signoff.rst`, section 5): flat timing
-  reached the top's first gate 4.4 ps later and with 95.3 ps of slew
-  against the view's 81.1 ps, which cost that gate 3.4 ps more. The
-  view drives the top's net from its pin with the slew of its table,
-  while flat timing sees the partition's output buffer (BUFx2) drive
-  its own wire to the pin and the top's net as one. The agreement of
-  this output therefore depends on the top's wire at each partition,
-  and a later layout can miss the bar again; flat timing judges the
-  boundary in either case.
-- Margins are thin: hold +6.5 ps at FF in the partition (between two
-  registers of a tower's calibration), +7.5 ps at FF in the top's
-  sign-off, +6.5 ps at FF in flat timing over the whole chip (the same
-  partition path), +18.9 ps from a partition to an SRAM data pin. Setup
-  inside the partition is +5.8 ps at SS (C25 +3.6 ps, C23 +14.2 ps, C20 +25.4 ps), and
-  +5.6 ps in flat timing, on a ring's range compare. The post-route ECO keeps its 22 ps hold
-  margin for endpoints reached from a partition. Residues of the views,
+  C27's.
+- Own check `make view-agreement` passes on C27: setup at SS from a
+  partition reads -8.7 to -1.9 ps against flat timing on all 896
+  outputs, and hold at FF -3.3 to +0.6 ps. C23 and C26 had missed the
+  setup bar at `lut_read` and `bank_addr` of some partitions, where
+  flat timing saw the partition's output buffer drive its own wire to
+  the pin and the top's net as one (`runs/c24_signoff.rst`, section 5).
+  From `37e84f6` each output's buffer stands beside its pin, and the
+  view has since read less setup than flat timing on every output. That
+  the buffer's place was the whole cause rests on this one layout.
+- Margins are thin: hold +4.3 ps at FF in the top's sign-off and in
+  flat timing over the whole chip (the corner turn's read address to a
+  bank SRAM's address pin), +8.4 ps at FF inside the partition alone,
+  +20.3 ps from a partition to an SRAM data pin. Setup inside the
+  partition is +7.7 ps at SS, and +7.6 ps in flat timing, on a ring's
+  range compare. The post-route ECO keeps a 22 ps hold margin for
+  endpoints reached from a partition and 16 ps for endpoints on an SRAM
+  pin, and checks hold again on the routed wires (4 ps; run C27 read
+  +4.3 ps there and routed no second round). Residues of the views,
   each from the Liberty model's single arc: hold at SS from a partition
-  reads about 18 ps over flat (median), setup at FF about 10 ps over, and
-  the check arcs into a partition are nominal; hold across the boundary
-  is judged by flat timing.
+  reads about 22 ps over flat (median), setup at FF about 11 ps over,
+  and the check arcs into a partition are nominal; hold across the
+  boundary is judged by flat timing.
 - Repeatability: C25 ran the make of C24 again on the same RTL, flow
   and constraints, and its partition layout differs from C24's from the
   placed design on (synthesis the same, 2,066.6 um2; routed cell area
@@ -188,12 +186,13 @@ names another run.
   same bytes bar dates (`runs/c14_signoff.rst`, section 3). Which
   internal table the lists belong to, and why their order changes, was
   not found.
-- The post-route ECO routes every signal net again (about 25 min in
-  C13 and C14, 23 min in C16). An ECO that keeps the wires of the nets it does not change routed
-  777 nets on run C2 with no violation but missed hold at FF by 3.4 ps
-  and is not in the flow (commit `3027dc4`, run E9,
-  `runs/e9_incremental_eco.rst`).
-- C25's partition draw left survivor 91, which inverts `first_word` in
+- The top's post-route ECO routes every signal net again (25 min on
+  C27), and then routes only changed nets for any hold endpoint under 4
+  ps on the extracted wires; that second round did not run on C27 and
+  has been tried on the partition's database only. The partition's
+  post-route ECO routes only the nets that it changed (12 on C27, 27
+  min, most of it in the router's passes over the whole partition).
+- The partition's draws of C25 to C27 left survivor 91, which inverts `first_word` in
   the condition that clears the receiver's idle count at a header. By
   reading the receiver, no output can show it: the count is neither
   counted nor read while the word position is not 0, and the frame's
