@@ -112,7 +112,7 @@ the hand-off views alone. The worst setup and hold slack, and the worst
 slack through each interface's ports, must agree within 2 ps
 (``HANDOFF_TOLERANCE``), and both sessions must leave the same endpoints
 unconstrained. The top's figures of run C20 are listed below (all 8
-sessions agree). The views were not written again for runs C23 and C24.
+sessions agree). The views were not written again for runs C23 to C27.
 
 ======  =====  ======  ===================  ===================
 Level   Mode   Check   Sign-off style (ps)  Hand-off views (ps)
@@ -171,21 +171,22 @@ tree from its pin.
 Insertion delay is counted from the clock pin, with its driving cell and
 the derates, to the latest register. Skew is the latest late arrival less
 the earliest early arrival, with the derate on the shared path taken out.
-The figures below are from ``make flat-timing`` on run C24, over every
+The figures below are from ``make flat-timing`` on run C27, over every
 register of the top and the eight partitions.
 
 ===================  =========  ================  ================  ================  ================
 Clock                Registers  SS insertion      SS skew (ps)      FF insertion      FF skew (ps)
                                 (ps)                                (ps)
 ===================  =========  ================  ================  ================  ================
-``core_clk``         16,928     459.2 (limit      83.0 (limit 100)  300.7             56.6
+``core_clk``         16,928     440.9 (limit      88.0 (limit 100)  294.8             64.5
                                 590)
-``lane_em0_clk``     899        222.3 (limit      47.8 (limit 80)   133.0             24.8
+``lane_em0_clk``     913        223.6 (limit      49.7 (limit 80)   133.6             26.3
                                 350)
-``lane_had0_clk``    899        221.8             49.3              131.7             25.2
+``lane_had0_clk``    913        223.3             50.7              132.8             26.2
 ===================  =========  ================  ================  ================  ================
 
-Lanes 1 to 7 are within 0.3 ps of lane 0 (run C23 read 466.1 ps and
+Lanes 1 to 7 are within 0.5 ps of lane 0 (run C24 read 459.2 ps and 83.0
+ps on the core clock at SS; run C23 read 466.1 ps and
 84.6 ps on the core clock at SS; run C20 read 452.0 ps and
 86.2 ps on the core clock and 221.3 ps and 41.2 ps on the worst lane at
 SS). The core clock's tree nets between buffers are
@@ -267,10 +268,11 @@ Ports                                 Clock             Budget          Setup sl
 The figures are the project's timing in ``make handoff`` on run C13, in func
 mode except for the scan ports.
 
-Sign-off of run C24 found the worst setup slack of the top at SS +54.2 ps
-in func mode (the bridge's address register to a lookup port's read-data
-register) and +289.2 ps in shift mode, and hold at FF +7.5 ps (a bank
-word register to a crossbar pipeline register; run C23: +67.5 ps, +278.1
+Sign-off of run C27 found the worst setup slack of the top at SS +67.6 ps
+in func mode (framer 7's output register to ``out7_data[21]``) and +289.5
+ps in shift mode, and hold at FF +4.3 ps (the corner turn's read address
+to bank SRAM 1's address pin; run C24: +54.2 ps, +289.2 ps and +7.5 ps;
+run C23: +67.5 ps, +278.1
 ps and +5.6 ps; run C20: +39.7 ps, +296.8 ps and +2.1 ps; run
 C17: +47.7 ps, +298.3 ps and +5.0 ps; run C13: +45.8 ps, +298.3 ps and
 +7.2 ps; run E7:
@@ -316,15 +318,14 @@ the levels, since their drops add: 1.0% of the supply inside a partition and
 1.5% in the top, 2.5% in all. The analysis assumes 4 mW for each lookup SRAM
 (256x128) and 2.5 mW for each bank (128x64) at 1.0 GHz, 52 mW for the 16,
 as the specification sets for the IR analysis. The measured figures are
-listed below, from sign-off of run C24.
+listed below, from sign-off of run C27.
 
 =====================  ===============  ===================  =====================================
 Level                  Limit            Static drop          Power on the sustained workload
 =====================  ===============  ===================  =====================================
-Partition (C24)        1.0%             0.41% VDD,           3.594 mW
-                                        0.34% VSS
-Top (C24)              1.5%             1.21% VDD,           163.0 mW, each partition counted at
-                                        1.17% VSS            3.594 mW, the SRAMs at their assumed
+Partition (C27)        1.0%             0.31%                3.554 mW
+Top (C27)              1.5%             1.21%                162.5 mW, each partition counted at
+                                                             3.554 mW, the SRAMs at their assumed
                                                              52 mW
 =====================  ===============  ===================  =====================================
 
@@ -337,10 +338,11 @@ simulation without cell delays, so they are estimates.
 The top was built and signed off on the partition's timing models, not flat.
 The project's own flat timing reads the top with its eight partitions'
 netlists and parasitics and holds every path to the same limits. On run
-C24 it met every path: setup +5.6 ps at SS (a partition's range compare,
-func mode) and hold +6.5 ps at FF (between two registers of a partition's
-tower calibration) within a clock domain, +18.9 ps of hold from a
-partition to an SRAM data pin and +27.4 ps into a partition.
+C27 it met every path: setup +7.6 ps at SS (a partition's range compare,
+func mode) and hold +4.3 ps at FF (the corner turn's read address to a
+bank SRAM's address pin) within a clock domain, +20.3 ps of hold from a
+partition to an SRAM data pin and +35.8 ps into a partition
+(``runs/excerpts/flat_timing_c27.txt``).
 
 Each Liberty view is written in a session with that corner alone, from
 constraints without input drivers or output loads, so that the integrator's
@@ -367,14 +369,15 @@ the same way.
 lists for every core-side partition pin the view's worst slack less the
 flat worst slack (ps; positive is slack that the view reads over flat),
 with clock reconvergence pessimism removal off in both sessions. On run
-C24 (``runs/excerpts/view_agreement_c24.txt``) hold at FF from a
-partition read -1.3 to +2.0 ps over flat on all 896 outputs, and setup at
-SS -3.2 to +2.5 ps, within the +4.0 ps bar. On run C23 setup at SS had
-read up to +8.5 ps over flat on ``lut_read`` of five partitions: there
-the view drives the top's net from its pin with the slew of its table,
-while flat timing sees the partition's output buffer drive its own wire
-and the top's net as one, so the agreement of these outputs depends on
-the top's wire (``runs/c24_signoff.rst``, section 5). The table below is of run C16
+C27 (``runs/excerpts/view_agreement_c27.txt``) hold at FF from a
+partition read -3.3 to +0.6 ps over flat on all 896 outputs, and setup at
+SS -8.7 to -1.9 ps, within the +4.0 ps bar. On runs C23 and C26 setup at
+SS had read up to +8.5 ps over flat on ``lut_read`` and ``bank_addr`` of
+some partitions, where flat timing saw the partition's output buffer
+drive its own wire to the pin and the top's net as one
+(``runs/c24_signoff.rst``, section 5). Each output's buffer now stands
+beside its pin (``flow/ttb_pair/output_buffers.tcl``), so that the wire
+inside the partition is a stub. The table below is of run C16
 (``runs/excerpts/view_agreement_c16.txt``), whose databases equal C17's:
 
 ====================  =====  ========================  =================
