@@ -31,8 +31,11 @@ ELAPSED = re.compile(r"^Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:
 
 # The project's scripts, run through the flow's run target, which records
 # nothing: the timing views of each corner (views_fast_early writes the fast
-# view's early model, flow/views/abstract.tcl) and the top's ECO
+# view's early model, flow/views/abstract.tcl), both levels' ECOs, and the
+# extractions that the top's ECO runs in sessions of their own
+# (6_0_eco_extract_ROUND)
 UNTIMED = {"views_slow", "views_fast", "views_fast_early", "views_typical", "6_0_eco"}
+UNTIMED_PREFIXES = ("6_0_eco_extract_",)
 
 rows = []
 errors = []
@@ -53,7 +56,7 @@ def read_log(level, variant, path):
         errors.append(f"{path}: stage {name[:-4]} did not finish (no summary line)")
         return
 
-    if name in UNTIMED:
+    if name in UNTIMED or name.startswith(UNTIMED_PREFIXES):
         rows.append((level, variant, name, None, None, "not timed"))
         return
 
