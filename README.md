@@ -298,10 +298,13 @@ beside the follow rule (commits `923ab82` and `f95d6d9`); and a header
 is also in sequence when it is two more than the header two before it,
 so that a damaged number after hunting or a jump costs only its own
 crossing on every lane (section 9.3 names the commit). The
-design changes went through new runs of the flow, C19, C23, C24 and C26
-(`runs/c19_signoff.rst`, `runs/c21_signoff.rst`, `runs/c24_signoff.rst`,
-`runs/c26_signoff.rst`), not ECOs, so no ECO script or patch belongs to
-them. The partition die
+design changes went through new runs of the flow, C19, C23, C24, C26
+and C27 (`runs/c19_signoff.rst`, `runs/c21_signoff.rst`,
+`runs/c24_signoff.rst`, `runs/c26_signoff.rst`,
+`runs/c27_signoff.rst`), not functional ECOs, so no ECO script or patch
+belongs to them; the post-route ECOs of both levels
+(`flow/ttb_pair_eco.tcl`, `flow/ttb_top/eco.tcl`) repair timing only
+and are stages of the flow. The partition die
 is 96.768 x 47.520 um (4,598 um2) and the top die 494.100 x 197.640 um
 (97,654 um2), as derived in section 9 of the specification, within the
 die-area goals of 4,600 and 97,700 um2 in the locked limits.
@@ -332,6 +335,7 @@ that lacks the summary line ORFS writes at the end of a stage.
 The flow runs by stage, each stage keeping its database under `build/flow/`:
 
     make pair-synth pair-floorplan pair-place     # partition
+    make pair-eco                                 # partition: routed, then the post-route ECO
     make top-synth top-floorplan top-place        # top, after the partition's views
     make top-eco                                  # top: routed, then the post-route ECO
     make -j2 signoff                              # every level to GDS, signoff and own checks
@@ -343,7 +347,13 @@ The top's result of record is that of its post-route ECO stage
 (`flow/ttb_top/eco.tcl`, results under the flow's `eco` variant), which
 repairs slew, clock-pin slew, the balance of the partitions' clock columns
 and hold on the routed database by fixed rules and routes the design again
-on the base run's guides.
+on the base run's guides; it then extracts the routed wires in a session
+of its own and, for any hold endpoint still under 4 ps, adds buffers and
+routes only the changed nets. The partition's result of record is that of
+its own post-route ECO stage (`make pair-eco`, `flow/ttb_pair_eco.tcl`,
+the partition's `eco` variant), which sizes cells against the base run's
+final SPEF for setup and hold and routes only the changed nets; its views,
+sign-off, own checks and the top all read that variant.
 The project's own checks are `make scan-check` and `make top-scan-check`
 (scan shift through every chain), `make flat-timing`, `make gray-bus`,
 `make targets`, `make four-state`, `make model-check` and `make gate-clock`
