@@ -16,11 +16,11 @@ of one hardened lane-pair partition ``ttb_pair``, 16 SRAMs, the crossbar and
 eight output framers. Both levels are delivered as hard blocks with the
 views below. Function, ports and registers are specified in the block
 specification and the interface specification. Every figure in this
-datasheet names the run that measured it. The run of record is C24
-(``runs/c24_signoff.rst``): ``make signoff`` from an empty build folder
+datasheet names the run that measured it. The run of record is C27
+(``runs/c27_signoff.rst``): ``make signoff`` from an empty build folder
 on the RTL of section 9.3 of the block specification, which built both
-levels from synthesis. Figures named C20 or earlier are of an earlier RTL
-and another layout, and are given where C24 was not measured the same
+levels from synthesis. Figures named C24 or earlier are of an earlier RTL
+and another layout, and are given where C27 was not measured the same
 way.
 
 2 Views

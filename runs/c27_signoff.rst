@@ -203,10 +203,18 @@ that the case names, which are the eco variant's since ``83fb941``;
 ``scripts/timing_views.tcl`` still looked for the partition's routed
 netlist in the base variant. ``456807a`` names the eco variant for both
 levels there (and in the top's finish-stage checksum and in
-``scripts/stage_times.py``). Every other check passed:
+``scripts/stage_times.py``). ``signoff run signoff/ttb_top.toml
+--record`` ran again on the same build at ``456807a`` (03:39 to 04:33)
+and gave::
+
+    PASS  faults       6 of 6 items passed, 911 s
+    SIGNOFF PASS ttb_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The layouts did not change between the three sign-offs of the top, and
+the second and third read the same figures:
 
 ==============================  ===================================================
-Figure                          C27 top (sign-off at ``5c499b4``)
+Figure                          C27 top (sign-off at ``456807a``)
 ==============================  ===================================================
 Setup, SS                       +67.6 ps func, +289.5 ps shift
 Hold, FF                        +4.3 ps, func and shift
@@ -215,7 +223,11 @@ Static IR drop                  1.21%
 DRC                             0 violations, 80,104 stock markers in 16 rules
                                 (200 of 1,000 windows)
 Bench, coverage                 29 of 29 items, 99.76% lines, 99.24% branches
-Mutants                         29 of 30, 18 of 20
+Mutants                         29 of 30, 18 of 20; survivors 12 (an entry
+                                gate's inverted clock), 91 (the follow rule's
+                                compare stuck at 0 in ``u_pair2.had_receiver``)
+                                and 106 (a lane's clear request)
+Faults                          6 of 6
 Power                           162.5 mW
 ==============================  ===================================================
 
@@ -256,11 +268,17 @@ The partition's scan shift (``make scan-shift``) passed in the make.
 7 Open
 ======
 
-- The top's sign-off runs again on the same build after ``456807a``;
-  its verdict is not in this writing.
 - The top's ``--release`` and the hand-off views were not run on C27.
 - The routed-hold round of the top's ECO (``382e7c8``) did not run on
   C27 (no endpoint under 4 ps); its incremental route has been tried on
   the partition only, where the partition's own ECO used the same way.
 - That the output buffers' place (``37e84f6``) is the whole cause of the
   earlier view-agreement misses rests on this one layout.
+- The top's survivor 91 disables the follow rule (one more than the
+  header before). With the second follow number beside it, that rule
+  alone decides a header only on a lane whose CRC check fails in every
+  crossing, at the second header after a jump of the numbers. No test of
+  either bench has such a jump: with ``follows`` held at 0 in the RTL,
+  the partition bench's ``damaged_after_jump_crc``,
+  ``damaged_after_hunt_crc``, ``damaged_after_jump``,
+  ``crc_every_crossing`` and ``sequence_break`` all pass (seed 1).

@@ -221,11 +221,13 @@ C27     both       make signoff at 29d9d9f, again  +7.7       0          +4.3 (F
                    (second follow number, 0.27
                    um east and west bands);
                    partition SIGNOFF PASS and
-                   --release PASS; top sign-off
-                   fails on faults (view lookup
-                   of the base variant), again
-                   after 456807a; all nine own
-                   checks pass
+                   --release PASS; top SIGNOFF
+                   PASS after 456807a (stale
+                   pending rows, then faults'
+                   view lookup of the base
+                   variant, failed the first
+                   two); all nine own checks
+                   pass
 ======  =========  ==============================  =========  =========  ===========  ===========  =========  ============  ==========================
 
 2 Bench runs

@@ -9,33 +9,27 @@ level (`ttb_top`) that holds 16 SRAMs, the crossbar and the output framers.
 
 ![Top after routing and its ECO, run C27](runs/c27_top_routed.png)
 
-**The design as it stands is not signed off.** Run C27
-(`runs/c27_signoff.rst`) built both levels from synthesis with the
+Run C27 (`runs/c27_signoff.rst`) is the run of record, and both levels
+are signed off on it. It built both levels from synthesis with the
 receiver's second follow number (`111a5ae`): `make -j2 signoff
 SIGNOFF_FLAGS=--record` in a new clone with an empty build folder,
 started at `29d9d9f`, stopped once the partition's sign-off read setup
 -2.1 ps at SS, and started again at `382e7c8` with the partition's
 post-route ECO (`make pair-eco`), the partition's base stages kept by
-checksum. The partition gave SIGNOFF PASS (28 checks) and `signoff run
---release` PASS (29 checks). The top's sign-off in that make failed only
-on two rows of `signoff/pending` that C26 had left and that no longer
-failed (hold at FF is +4.3 ps); with them removed (`5c499b4`), `signoff
-run signoff/ttb_top.toml --record` on the same build gave SIGNOFF FAIL
-on one check, faults: three fault cases could not run their clean
-command, since the own checks' view lookup still named the partition's
-base variant, which a fault's copy of the project does not hold. Every
-other check of the top passed (29). `456807a` mends the lookup, and the
-top's sign-off is being run again on the same build; its verdict is not
-in this writing. The nine own checks of the make were run by hand with
-the make's targets on the same build while the top's sign-off ran, and
-all pass: flat timing, view agreement, Gray buses, targets, top scan
-shift, top LVS, four-state reset, model check and gated clocks.
-`signoff/pending` is empty.
-
-C24 (`runs/c24_signoff.rst`, `2bce23e`) is the last run on which both
-levels passed sign-off, with `--release` and all nine own checks, on the
-RTL before the receiver's mends. The figures below are C27's unless a
-row names another run.
+checksum. The partition gave SIGNOFF PASS (28 checks) in that make and
+`signoff run --release` PASS (29 checks). The top's sign-off in the make
+failed only on two rows of `signoff/pending` that C26 had left and under
+which nothing failed any more; with them removed (`5c499b4`), a second
+sign-off on the same build failed its faults check, whose clean commands
+looked for the partition's netlist in the base variant. After that
+lookup was mended (`456807a`), `signoff run signoff/ttb_top.toml
+--record` on the same build gave SIGNOFF PASS (30 checks, faults 6 of
+6). The layouts were not changed between these sign-offs. The nine own
+checks of the make were run by hand with the make's targets on the same
+build, and all pass: flat timing, view agreement, Gray buses, targets,
+top scan shift, top LVS, four-state reset, model check and gated clocks.
+`signoff/pending` is empty. The top's `--release` and the hand-off views
+were not run on C27.
 
 Each receiver follows the crossing numbers of its lane (sections 3.3
 and 4.4 of the specification). A header is in sequence when its number
@@ -65,7 +59,7 @@ The open items are listed below.
 
 Each figure names the run that gave it. Runs are recorded in `runs/`.
 Figures come from run C27 (`runs/c27_signoff.rst`: the make started
-again at `382e7c8`, the top's sign-off at `5c499b4` on its build, and
+again at `382e7c8`, the top's sign-off at `456807a` on its build, and
 the own checks run by hand with the make's targets on it) unless the row
 names another run.
 
@@ -75,7 +69,7 @@ names another run.
 | Release to last bank write | 30 cycles or fewer | 29 | same (trailer field) |
 | Lane skew absorbed | `ELASTIC_DEPTH - 4` = 12 words | 12 words, all 16 lanes on one crossing | bench `+test=handoff` in the top's sign-off of C27 |
 | Bench, coverage | every run, 90% lines and branches | 29 of 29 items, 99.76% lines, 99.24% branches | top sign-off of C27 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 18 of 20 | same run |
+| Mutants, top draw | 85% and 70% | 29 of 30, 18 of 20 (survivors 12, 91 and 106) | same run |
 | Mutants, partition draw | 85% and 70% | 29 of 30, 19 of 20 with the partition bench, one more proved equivalent in each (survivors 10 and 91) | partition sign-off of C27 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, faults 7 of 7 | `make -j2 signoff SIGNOFF_FLAGS=--record`, run C27 |
 | Partition cells | 23,000 planned | 14,327 (synthesis), 15,515 (placed and routed) | run C27 |
@@ -94,7 +88,7 @@ names another run.
 | Boundary paths, flat | 0 or more | +20.1 ps setup (SS, `scan_in[30]` to a partition's scan input), +20.3 ps hold (FF, partition to a bank SRAM's data pin), +35.8 ps hold into a partition | same run |
 | Every path within a clock domain, flat (partitions' insides too) | 0 or more | +7.6 ps setup (SS, a partition's range compare), +4.3 ps hold (FF, the corner turn's read address to a bank SRAM's address pin), func and shift | same run |
 | Top router violations | 0 | 0 after the base route and the ECO's route; global route without overflow | run C27 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on faults (3 of 6: the clean commands of three fault cases found no partition netlist under the base variant), 29 checks passed; again on the same build after `456807a`: not finished at this writing | `signoff run signoff/ttb_top.toml --record` on C27's build at `5c499b4` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, faults 6 of 6 (after `456807a`; the sign-offs before it failed on C26's stale pending rows, then on faults whose clean commands looked for the partition's base variant) | `signoff run signoff/ttb_top.toml --record` on C27's build at `456807a` |
 | Top DRC | no class beyond a stock block's | pass (200 of 1,000 windows, sign-off's own draw; 80,104 stock markers in 16 rules); the other 800 windows of this layout have not been drawn | top sign-off of C27 |
 | Top LVS | clean | pass (7 of 7 items); the top alone with black-box partitions and SRAMs (`make top-lvs`): pass | top sign-off and `make top-lvs` of C27 |
 | Hand-off views, both levels | GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode | not written for C23 to C27; on C20's layout all 18 files were written and read back and all 8 timing sessions agreed | `make -j3 handoff` on C20 |
@@ -198,10 +192,10 @@ names another run.
   counted nor read while the word position is not 0, and the frame's
   next word clears it (`runs/c25_signoff.rst`, section 3). No proof was
   run for it.
-- Two mutants of the top's draw survive the bench (29 of 30 and 19 of
-  20 caught, above the bars), and one of the partition's with its own
-  bench (at a release, where only the top's bench counts, three: 10, 18
-  and 90). The draw numbers its mutants anew in each run. C23's top
+- Three mutants of the top's draw survive the bench on C27 (29 of 30
+  and 18 of 20 caught, above the bars), and two of the partition's with
+  its own bench (10 and 91). The draw numbers its mutants anew in each
+  run. C23's top
   survivor that delayed one lane's late bit into the all-late summary
   was caught in C24's draw by the `core_reset` test of `35fb77c`.
   Survivor 12 of the
@@ -242,18 +236,16 @@ names another run.
   and a page that took effect one release early would pass at the top's
   ports. No bench checks that timing; the partition bench uses page 0
   only.
-- C26's top draw left two survivors in the receiver's follow rule,
-  91 (`(header_number ^ follow_number) == 12'd0` stuck at 0 in
-  `u_pair2.had_receiver`) and 100 (`u_pair2.em_receiver.follow_known`
-  stuck at 0). Since the mend, the follow rule decides a header only
-  after a crossing whose header was out of sequence and whose CRC check
-  failed, and the top bench's `crc_every_crossing` fails the CRC check
-  on one lane only (`had4`, in `u_pair4`), so no top test reaches the
-  follow rule of `u_pair2`. The partition bench's `crc_every_crossing`
-  reaches it on the partition's own draw. After C26 the top bench's
-  `crc_every_crossing` fails the CRC check on every lane; it passes on
-  the RTL and fails with the follow rule disabled (405 errors), but no
-  sign-off has run with it yet.
+- C27's top draw left survivor 91, the follow rule's compare
+  (`(header_number ^ follow_number) == 12'd0`) stuck at 0 in
+  `u_pair2.had_receiver`. With the second follow number beside it, the
+  follow rule alone decides a header only on a lane whose CRC check
+  fails in every crossing, at the second header after a jump of the
+  numbers, and no test of either bench has such a jump: with `follows`
+  held at 0 in the RTL, the partition bench's `damaged_after_jump_crc`,
+  `damaged_after_hunt_crc`, `damaged_after_jump`, `crc_every_crossing`
+  and `sequence_break` all pass (seed 1). A test for that case is
+  missing.
 - Bits 2, 5, 6 and 7 of the partition status word (lock at the release
   and buffer overflow) reach no top port. Section 4.9 of the
   specification gives the reason: the user reads lock and overflow in
