@@ -282,3 +282,9 @@ The partition's scan shift (``make scan-shift``) passed in the make.
   the partition bench's ``damaged_after_jump_crc``,
   ``damaged_after_hunt_crc``, ``damaged_after_jump``,
   ``crc_every_crossing`` and ``sequence_break`` all pass (seed 1).
+  After the run the partition bench gained ``jump_crc`` and the top
+  bench's ``crc_every_crossing`` a jump on every lane; with ``follows``
+  held at 0 both fail (crossing 1075 matches no allowed case, seeds 1 to
+  3; 24 errors), and on the RTL both pass (the top bench in a ``signoff
+  run --only lock,design,bench``, 29 of 29 items). Neither has been part
+  of a sign-off yet.

@@ -93,7 +93,7 @@ top       = "pair_tb"
 files     = ["model/ttb_model_pkg.sv", "tb/ttb_bench_pkg.sv", "tb/lane_source.sv", "tb/pair_tb.sv"]
 plusargs  = ["+test=boundary", "+test=pedestal_write", "+test=header_error", "+test=sequence_break",
              "+test=crc_every_crossing", "+test=damaged_after_hunt", "+test=damaged_after_jump",
-             "+test=damaged_after_hunt_crc", "+test=damaged_after_jump_crc"]
+             "+test=damaged_after_hunt_crc", "+test=damaged_after_jump_crc", "+test=jump_crc"]
 timescale = "1ns/1ps"
 
 # ============================================================================

@@ -842,8 +842,10 @@ module pair_tb;
     //
     // With crc_fault set, the EM lane's CRC word is also wrong in every
     // crossing: the header of 1076 is then in sequence because it is two
-    // more than that of 1074.
-    task automatic run_damaged_after_jump(bit crc_fault);
+    // more than that of 1074. With damage clear, no number is damaged: on
+    // a lane whose CRC check fails, the header of 1075 is then in sequence
+    // only because it follows that of 1074 (test jump_crc).
+    task automatic run_damaged_after_jump(bit crc_fault, bit damage = 1'b1);
         int last_slot = 24;
 
         for (int word = 0; word < 256; word++) begin
@@ -859,7 +861,8 @@ module pair_tb;
         end
         renumber_slot.push_back(10);
         renumber_value.push_back(1074);
-        damage_number(0, 11, 5);
+        if (damage)
+            damage_number(0, 11, 5);
         if (crc_fault)
             set_crc_fault(0, last_slot);
         if (slot_number(10) != 12'd1074 || (slot_number(11) ^ 12'h020) != 12'd1043)
@@ -912,6 +915,7 @@ module pair_tb;
             "damaged_after_jump":     run_damaged_after_jump(1'b0);
             "damaged_after_hunt_crc": run_damaged_after_hunt(1'b1);
             "damaged_after_jump_crc": run_damaged_after_jump(1'b1);
+            "jump_crc":               run_damaged_after_jump(1'b1, 1'b0);
             default:              fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -1619,11 +1619,16 @@ module ttb_tb;
     // (specification 3.2), from the first one after its reset, and lane
     // had4 again after a lane reset in traffic. The lanes are on time at
     // every release but the first one and had4's after its relock, so each
-    // receiver keeps its sequence by the follow rule alone, and every CRC
-    // error is reported and counted.
+    // receiver keeps its sequence by the follow rules alone, and every CRC
+    // error is reported and counted. After three silent crossings every
+    // lane counts from a new number: the first header after the jump is out
+    // of sequence and that crossing is lost, and the next one is in
+    // sequence only because it follows the number of the header before it
+    // (specification 3.3), so every lane is on time again from it.
     task automatic run_crc_every_crossing();
         localparam int BAD_LANE  = 9;
         localparam int LAST_SLOT = 46;
+        localparam int REVOTE    = 32;
 
         program_all_pages(0, 1'b0);
         random_leads(10.0, 20.0);
@@ -1634,6 +1639,13 @@ module ttb_tb;
                 slot_mode[lane_slot_key(lane, slot)] = SLOT_BAD_CRC;
         reset_window(BAD_LANE, 21, 27, RESET_LEADS[BAD_LANE]);
 
+        // The jump, as the first one of run_core_reset
+        pause_slots(REVOTE, 3);
+        renumber_slot.push_back(REVOTE + 3);
+        renumber_value.push_back(int'(slot_number(REVOTE)) + 8 * 37);
+        for (int lane = 0; lane < LANES; lane++)
+            allow_progress(lane, REVOTE + 3, PROGRESS_LATE);
+
         start_traffic(LAST_SLOT);
         wait_slot(23);
         short_lane_reset(BAD_LANE, 24, 3);
@@ -1641,9 +1653,9 @@ module ttb_tb;
         check_reset_outcomes();
         check_all_counters();
         for (int lane = 0; lane < LANES; lane++)
-            if (crc_count[lane] < LAST_SLOT - 6)
+            if (crc_count[lane] < LAST_SLOT - 10)
                 fail($sformatf("lane %0d: %0d crossings with a CRC error on time, expected %0d or more",
-                               lane, crc_count[lane], LAST_SLOT - 6));
+                               lane, crc_count[lane], LAST_SLOT - 10));
     endtask
 
     // ========================================================================

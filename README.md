@@ -241,11 +241,16 @@ names another run.
   `u_pair2.had_receiver`. With the second follow number beside it, the
   follow rule alone decides a header only on a lane whose CRC check
   fails in every crossing, at the second header after a jump of the
-  numbers, and no test of either bench has such a jump: with `follows`
-  held at 0 in the RTL, the partition bench's `damaged_after_jump_crc`,
-  `damaged_after_hunt_crc`, `damaged_after_jump`, `crc_every_crossing`
-  and `sequence_break` all pass (seed 1). A test for that case is
-  missing.
+  numbers, and no test of either bench had such a jump: with `follows`
+  held at 0 in the RTL, every partition test passed. After C27 the
+  partition bench gained `jump_crc` (the jump of `damaged_after_jump`
+  on a lane whose CRC check fails in every crossing, no damaged number),
+  and the top bench's `crc_every_crossing` a jump after three silent
+  crossings on every lane. With `follows` held at 0 both fail
+  (`jump_crc`: crossing 1075 matches no allowed case, seeds 1 to 3;
+  `crc_every_crossing`: 24 errors), and on the RTL both pass (seeds 1 to
+  3; the top bench 29 of 29 items). Neither has been part of a sign-off
+  yet.
 - Bits 2, 5, 6 and 7 of the partition status word (lock at the release
   and buffer overflow) reach no top port. Section 4.9 of the
   specification gives the reason: the user reads lock and overflow in
