@@ -286,5 +286,17 @@ The partition's scan shift (``make scan-shift``) passed in the make.
   bench's ``crc_every_crossing`` a jump on every lane; with ``follows``
   held at 0 both fail (crossing 1075 matches no allowed case, seeds 1 to
   3; 24 errors), and on the RTL both pass (the top bench in a ``signoff
-  run --only lock,design,bench``, 29 of 29 items). Neither has been part
-  of a sign-off yet.
+  run --only lock,design,bench``, 29 of 29 items).
+- Both sign-offs ran again on the same build at ``64ff09b`` with these
+  tests, side by side (04:43). The partition's passed (28 checks,
+  mutants 29 of 30 and 19 of 20, survivors 10 and 91 of its draw). The
+  top's caught survivor 91 (mutants 29 of 30 and 19 of 20, survivors 12
+  and 106) and failed only its levels check::
+
+      FAIL  levels       0 of 1 items passed, 0 s
+              fail ttb_pair: no run of its own has judged this GDS; see 'signoff help levels'
+
+  The partition's sign-off of the same GDS emptied its folder at the
+  start and passed at 05:20; at which moment the top's check read the
+  partition's report was not established. The top's sign-off of record
+  stays that of ``456807a``.

@@ -249,8 +249,17 @@ names another run.
   crossings on every lane. With `follows` held at 0 both fail
   (`jump_crc`: crossing 1075 matches no allowed case, seeds 1 to 3;
   `crc_every_crossing`: 24 errors), and on the RTL both pass (seeds 1 to
-  3; the top bench 29 of 29 items). Neither has been part of a sign-off
-  yet.
+  3; the top bench 29 of 29 items). A partition sign-off with
+  `jump_crc` on the same build passed (`64ff09b`, 28 checks, mutants 29
+  of 30 and 19 of 20). A top sign-off with the new `crc_every_crossing`
+  on the same build, run at the same time as that partition sign-off,
+  caught survivor 91 (mutants 29 of 30 and 19 of 20, survivors 12 and
+  106) and passed every check but levels, which found no run of the
+  partition that had judged its GDS (`ttb_pair: no run of its own has
+  judged this GDS`); the partition's sign-off of that GDS passed, and at
+  which moment the top's check read its report was not established. The
+  top's sign-off of record stays that of `456807a`, with the earlier
+  `crc_every_crossing`.
 - Bits 2, 5, 6 and 7 of the partition status word (lock at the release
   and buffer overflow) reach no top port. Section 4.9 of the
   specification gives the reason: the user reads lock and overflow in
